@@ -506,8 +506,8 @@ burst. With ``Hd`` the 8 by 16 data matrix and ``Mq`` the 8 by 27 address matrix
 for position q, ``c = Hd*d xor Mq*a`` over GF(2). Data and check bits have
 distinct odd-weight columns, so one flipped bit gives a syndrome equal to its
 column and is corrected. Address columns have even weight, so a wrong address
-gives an even, non-zero syndrome and is reported as uncorrectable, never
-corrected. The matrices are listed in the SEC-DED code table (``doc/ecc_code.rst``,
+gives even syndromes, at least one of them non-zero in every host word, and
+the word is reported as uncorrectable, never corrected. The matrices are listed in the SEC-DED code table (``doc/ecc_code.rst``,
 generated with the package ``rtl/dmc_ecc_pkg.sv``).
 
 The read path computes ``s = Hd*d xor c xor Mq*a`` with the address of the
@@ -522,7 +522,13 @@ The code is chosen so that:
   A3 and up, is uncorrectable in every host word;
 * a burst delivered in another order, as a fault on column pins A2 to A0 of a RD
   or WR causes, gives a non-zero syndrome in at least one beat of every host
-  word for every address.
+  word for every address. This holds for the DDR2 sequential order (a start
+  of 1 gives beats 1, 2, 3, 0, 5, 6, 7, 4), the interleaved order, and a plain
+  rotation of the eight beats.
+
+The DRAM is programmed for sequential bursts. The bench's DRAM model returns a
+burst whose RD has a non-zero A2 to A0 in the DDR2 sequential order, and writes
+such a WR's beats in that order.
 
 Registers
 ---------
