@@ -7,21 +7,31 @@ module dmc_crc8 (
   output logic [7:0]  crc
 );
 
+  // Each CRC bit is the parity of the message bits under its mask, plus a
+  // constant from the initial value and the final XOR. The masks unroll the
+  // division by 0x2F, most significant bit first, so that every bit is one
+  // balanced XOR tree of at most 25 inputs instead of a 40-step chain.
+  localparam logic [39:0] MASK [8] = '{
+    40'h7bcbe09fa9,
+    40'h8c5c21a0fb,
+    40'h6373a3de5f,
+    40'hbd2ca72317,
+    40'h7a594e462e,
+    40'h8f797c13f5,
+    40'h1ef2f827ea,
+    40'h3de5f04fd4
+  };
+  localparam logic [7:0] OFFSET = 8'h4d;
+
   logic [39:0] message;
-  logic [7:0]  state;
-  logic        feedback;
 
   assign message = {7'b0, write, id, 2'b00, addr};
 
-  // Divide by 0x2F, most significant bit first
+  // reduce each bit
   always_comb begin
-    state = 8'hFF;
-    feedback = 1'b0;
-    for (int i = 39; i >= 0; i--) begin
-      feedback = state[7] ^ message[i];
-      state = {state[6:0], 1'b0} ^ ({8{feedback}} & 8'h2F);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      crc[bit_index] = OFFSET[bit_index] ^ (^(message & MASK[bit_index]));
     end
-    crc = state ^ 8'hFF;
   end
 
 endmodule
