@@ -257,8 +257,8 @@ valid and not accepted. ``host_req_ready`` depends only on the block's state,
 never on the request in the same cycle. It is 0 while ``rst_core_n`` is low,
 until software has finished initialization (``STATUS.INIT_DONE``), after a CRC
 failure, and while the queue or the write buffer can take no more requests.
-Up to 32 requests can be outstanding in the queue at once, and up to 32 write
-requests can hold data in the write buffer.
+Up to ``QUEUE_DEPTH`` requests (32 in this build) can be outstanding in the
+queue at once, and up to 32 write requests can hold data in the write buffer.
 
 Address map
 ~~~~~~~~~~~
@@ -428,7 +428,7 @@ BL = 8 at tCK = 6.25 ns.
      - ACT to RD or WR, same bank
      - 2
    * - ``t_rp``
-     - PRE to ACT or REF, same bank; PRE all to ACT or REF
+     - PRE to ACT, REF or MRS, same bank; PRE all to ACT, REF or MRS
      - 2
    * - ``t_ras``
      - ACT to PRE, same bank
@@ -466,10 +466,21 @@ BL = 8 at tCK = 6.25 ns.
 
 Each bound holds between commands from ``CMD`` too. A PRE to a bank that has no
 open row is never issued, and PRE all is issued only by refresh and ``CMD``.
+When the oldest request is a write still waiting for its data and needs a PRE,
+younger requests to that bank wait for the host's write data.
 
 Refresh falls due every ``t_refi`` cycles, counted from the previous due point
-so that refreshes do not drift. The REF of a due refresh is issued at most 32
-cycles after it falls due. Refresh runs only while ``STATUS.INIT_DONE`` is 1.
+so that refreshes do not drift. The first refresh falls due in the first cycle
+of ``STATUS.INIT_DONE``, and its PRE all is the one that precedes the first ACT.
+The REF of a due refresh is on the pins at most 32 cycles after it falls due,
+for timing values where ``t_ras``, ``t_rc``, ``t_wr`` + 6 and ``t_rtp`` + 6 are
+each at most 30 - ``t_rp`` (the defaults need 14). Refresh runs only while
+``STATUS.INIT_DONE`` is 1. PRE all is skipped when every bank is already
+closed, except before the first ACT.
+
+The block keeps only the bounds in the table. Values below the DDR2 device's
+own minimums, such as a ``t_rtw`` that lets read and write data meet on the
+bus, are a programming error.
 
 Write data to the PHY
 ~~~~~~~~~~~~~~~~~~~~~
