@@ -1,0 +1,61 @@
+# Layout settings of dmc
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DMC_HOME := $(abspath $(FLOW_DIR)/..)
+DMC_BUILD ?= $(DMC_HOME)/build
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = dmc
+export NUM_CORES ?= 4
+
+# Tool locations and the synthesized netlist
+-include $(DMC_HOME)/tools/flow_tools.mk
+export SYNTH_NETLIST_FILES ?= $(DMC_BUILD)/synth/dmc.synth.v
+export SDC_FILE ?= $(DMC_HOME)/constraints/dmc.sdc
+
+# SRAM views
+# The views are run-time copies of the kit's, with antenna gate areas added to
+# the LEF and the 0.04 ns pin slew limit taken out of the Liberty.
+export SRAM_MASTER = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEW_DIR ?= $(DMC_BUILD)/views
+SRAM_LEF ?= $(SRAM_VIEW_DIR)/$(SRAM_MASTER).lef
+SRAM_LIB ?= $(SRAM_VIEW_DIR)/$(SRAM_MASTER).lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds
+
+# Timing corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Floorplan
+# Cells and SRAMs cover 45% of the core, 3:2 with the long side south.
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+# Routability-driven placement reads the layer adjustments and then
+# inflated cells by half on this kind of block, so it stays off.
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
