@@ -310,6 +310,9 @@ words are in the write buffer.
 Read-data port
 ~~~~~~~~~~~~~~
 
+Beat k of a 64-bit host word is bits [16k+15:16k], for both write and read
+data. Its low byte travels on lane 0 and its high byte on lane 1.
+
 Each read returns eight words, word 0 first, with ``host_rd_id`` equal to the
 request's ID on every word and ``host_rd_last`` on the eighth. Words of
 different requests are never interleaved. The host may hold
@@ -317,9 +320,9 @@ different requests are never interleaved. The host may hold
 
 ``host_rd_status`` of a word is the worst status of its four beats. On the
 eighth word it is the worst over all eight words of the request. With
-``host_rd_ready`` held at 1, the last corrected word of a read leaves the host
-port at most 12 core cycles after the last word of that read is sampled at the
-lane ports.
+``host_rd_ready`` held at 1, the last corrected word of a read is taken at the
+host port at most 12 core cycles after the edge that samples the last word of
+that read at the lane ports.
 
 Ordering
 ~~~~~~~~
@@ -361,7 +364,8 @@ return slot is ever held for data that must wait behind an unissued read.
 DRAM commands
 -------------
 
-The block issues at most one command per core cycle, always in slot 0. Slot 1
+The block issues at most one command per core cycle, always in slot 0. A
+request's four bursts issue in the order 0, 1, 2, 3. Slot 1
 is always deselect (``cs_n = 1``, ``ras_n``, ``cas_n`` and ``we_n`` 1, bank
 and address 0). A slot without a command is also a deselect.
 
@@ -504,8 +508,10 @@ edge is needed to complete a read.
 
 An elastic buffer holds eight words for each lane. A word that arrives when its
 buffer is full is dropped, ``IRQ_STATUS.LANE_OVF`` is set and ``CNT_LANE_OVF``
-counts it. From then on the words no longer line up with their bursts, which
-the address check reports as uncorrectable, until ``rst_core_n``.
+counts it (two drops on consecutive lane edges may count as one). From then on
+the words no longer line up with their bursts, so every later host word is
+returned with status uncorrectable until ``rst_core_n``, and the last read in
+flight may never complete, because one lane is a word short.
 
 SEC-DED code and the address check
 ----------------------------------
