@@ -1,0 +1,112 @@
+# Duffeyra-DMC sign-off
+include = "signoff/dmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/dmc.synth.v"
+def = "build/flow/results/sky130hd/dmc/base/6_final.def"
+gds = "build/flow/results/sky130hd/dmc/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmc_shift.sdc"]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan ports, east edge, from the specification's port timing
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# SRAM
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/synth/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM's Liberty limits slew at its address and mask pins to 0.04 ns, which no cell of the kit drives; the SDC's design limit of 0.5 ns holds them instead"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches nine chains after placement, and rewires scan_out"
+
+# Gray pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.wr_ptr_gray*", "u_read_path.u_align.rd_ptr_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, each into a two-flop synchronizer"
+
+# lane overflow toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.overflow_toggle*"]
+reason = "a toggle that changes once for each dropped word, into a two-flop synchronizer"
+
+# register handshake and interrupt status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_apb_end.req", "u_apb_regs.u_core_end.ack"]
+reason = "the request and acknowledge of a four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core_end.irq_status*"]
+reason = "interrupt status flags, each set and cleared by the core and held for many APB cycles, into a two-flop synchronizer"
+
+# held data and elastic-buffer words
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_apb_end.held_*", "u_apb_regs.u_apb_end.timing*"]
+reason = "the APB end holds the access and the timing values from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_core_end.ack_rdata*", "u_apb_regs.u_core_end.ack_error*"]
+reason = "the core end holds the read data and the error from before the acknowledge rises until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.ebuf_data*"]
+reason = "each lane word is written before the write pointer that covers it, and the core reads it only after that pointer is synchronized"
+
+# lane resets
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.u_core_end.lane_rst_n*"]
+modes = ["func"]
+reason = "the core clears each lane domain asynchronously and releases the clear only while the lane clock is stopped, at least 16 core cycles before the first read, so no lane edge meets the release"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through a reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester holds both resets high while it shifts"
+
+# power
+# The feed points on the met5 straps (power.sources.VDD and power.sources.VSS)
+# follow from the frozen floorplan and are not given yet, so the grid is fed
+# over all of its met5 pins.
+[power]
+workload = "test=workload"
