@@ -3,16 +3,17 @@
 CHECKS_DIR ?= build/checks
 CHECKS_THREADS ?= 4
 POPPY ?= poppy
-LAYPNR ?= laypnr
 CHECKS_OPENROAD = openroad -no_splash -threads $(CHECKS_THREADS) -exit
 
 # Layouts
 # The checks read the routed layout of the flow. Until it exists, give
 # CHECKS_DEF a placed DEF, and the scripts estimate parasitics from placement.
-CHECKS_FLOW_RESULTS ?= build/flow/results/sky130hd/dmc/base
+# Prerequisites name these files in the second expansion, so that the flow's
+# results folder may be set after this file is read.
+CHECKS_FLOW_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/sky130hd/dmc/base)
 CHECKS_DEF ?= $(CHECKS_FLOW_RESULTS)/6_final.def
-CHECKS_PLACED_ODB ?= $(CHECKS_FLOW_RESULTS)/3_place.odb
-CHECKS_PLACED_DEF ?= $(CHECKS_DIR)/layout/3_place.def
+CHECKS_PLACED_DEF ?= $(CHECKS_FLOW_RESULTS)/3_place.def
+.SECONDEXPANSION:
 
 # Views
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
@@ -32,7 +33,7 @@ CHECKS_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.
 # Environment of one corner for the layout scripts
 CHECKS_LAYOUT_ENV = CHECK_LEFS="$(CHECKS_LEFS)" CHECK_CORNER=$(1) \
   CHECK_LIBS="$(call CHECKS_CELL_LIB,$(1)) $(SRAM_LIB)" CHECK_RCX_RULES=$(call CHECKS_RCX_RULES,$(1)) \
-  CHECK_WIRE_RC=$(CHECKS_WIRE_RC) CHECK_WORK=$(CHECKS_DIR)/spef
+  CHECK_WIRE_RC=$(CHECKS_WIRE_RC) CHECK_WORK=$(CHECKS_DIR)/work
 
 # Gate-level simulation in four states with the kit's cell and SRAM models
 CHECKS_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -49,7 +50,7 @@ CHECKS_SHOW = grep -v -e '^\[INFO' -e '^\[WARNING STA-1' -e '^  sky130_' -e ' Re
 checks: check-gray check-clock check-scan check-xcheck check-power
 
 # Gray pointers at the slow corner in functional mode
-check-gray: $(CHECKS_DEF) $(SRAM_LEF) $(SRAM_LIB)
+check-gray: $$(CHECKS_DEF) $$(SRAM_LEF) $$(SRAM_LIB)
 	@echo "gray: $(CHECKS_DEF), log in $(CHECKS_DIR)/gray/gray_skew.log"
 	@mkdir -p $(CHECKS_DIR)/gray
 	@status=0; $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_DEF=$(CHECKS_DEF) CHECK_SDC=constraints/dmc_func.sdc \
@@ -58,7 +59,7 @@ check-gray: $(CHECKS_DEF) $(SRAM_LEF) $(SRAM_LIB)
 	  test $$status -eq 0 && grep -q '^GRAY SKEW PASS' $(CHECKS_DIR)/gray/gray_skew.log
 
 # Clock trees in both modes at every corner, every run reported before the verdict
-check-clock: $(CHECKS_DEF) $(SRAM_LEF) $(SRAM_LIB)
+check-clock: $$(CHECKS_DEF) $$(SRAM_LEF) $$(SRAM_LIB)
 	@mkdir -p $(CHECKS_DIR)/clock
 	@failed=; $(foreach mode,func shift,$(foreach corner,$(CHECKS_CORNERS),$(call CHECKS_CLOCK_RUN,$(mode),$(corner)))) \
 	  if test -n "$$failed"; then echo "clock: failed in$$failed"; exit 1; fi
@@ -81,7 +82,7 @@ CHECKS_CHAINS = $(CHECKS_DIR)/netlist/chains.f
 
 check-netlist: $(CHECKS_NETLIST)
 
-$(CHECKS_NETLIST): $(CHECKS_NETLIST_DEF) tests/scan/scan_chains.tcl $(SRAM_LEF)
+$(CHECKS_NETLIST): $$(CHECKS_NETLIST_DEF) tests/scan/scan_chains.tcl $$(SRAM_LEF)
 	@echo "netlist: from $(CHECKS_NETLIST_DEF), log in $(CHECKS_DIR)/netlist/scan_chains.log"
 	@mkdir -p $(CHECKS_DIR)/netlist
 	@rm -f $@ $(CHECKS_CHAINS)
@@ -94,7 +95,7 @@ $(CHECKS_NETLIST): $(CHECKS_NETLIST_DEF) tests/scan/scan_chains.tcl $(SRAM_LEF)
 CHECKS_SCAN_NETLIST ?= $(CHECKS_NETLIST)
 CHECKS_SCAN_LOG ?= $(CHECKS_DIR)/scan/scan.log
 
-check-scan: $(CHECKS_SCAN_NETLIST)
+check-scan: $$(CHECKS_SCAN_NETLIST)
 	@echo "scan: $(CHECKS_SCAN_NETLIST) in shift mode, log in $(CHECKS_SCAN_LOG)"
 	@mkdir -p $(dir $(CHECKS_SCAN_LOG))
 	@status=0; timeout 900 $(CHECKS_GATE_SIM) $(CHECKS_SCAN_NETLIST) tests/scan/tb_scan.sv --top tb_scan \
@@ -105,7 +106,7 @@ check-scan: $(CHECKS_SCAN_NETLIST)
 CHECKS_XCHECK_NETLIST ?= $(CHECKS_NETLIST)
 CHECKS_XCHECK_LOG ?= $(CHECKS_DIR)/xcheck/xcheck.log
 
-check-xcheck: $(CHECKS_XCHECK_NETLIST)
+check-xcheck: $$(CHECKS_XCHECK_NETLIST)
 	@echo "xcheck: $(CHECKS_XCHECK_NETLIST) from X, log in $(CHECKS_XCHECK_LOG)"
 	@mkdir -p $(dir $(CHECKS_XCHECK_LOG))
 	@status=0; timeout 600 $(CHECKS_GATE_SIM) $(CHECKS_XCHECK_NETLIST) tests/xcheck/tb_xcheck.sv --top tb_xcheck \
@@ -118,14 +119,14 @@ check-xcheck: $(CHECKS_XCHECK_NETLIST)
 # at its end. A run of the bench that does not pass gives no activity, unless
 # CHECKS_ACCEPT_BENCH_FAIL = 1 for a trial.
 CHECKS_BENCH_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null),\
-  tb/tb_dmc_pkg.sv $(filter-out tb/tb_dmc_pkg.sv tb/tb_dmc.sv,$(wildcard tb/*.sv)) tb/tb_dmc.sv)
+  $(BENCH_FILES),tb/tb_dmc_pkg.sv $(filter-out tb/tb_dmc_pkg.sv tb/tb_dmc.sv,$(wildcard tb/*.sv)) tb/tb_dmc.sv)
 CHECKS_WORKLOAD = $(CHECKS_GATE_SIM) -Itb $(CHECKS_NETLIST) $(CHECKS_BENCH_FILES) --top tb_dmc +test=workload
 CHECKS_POWER_DIR = $(CHECKS_DIR)/power
 CHECKS_ACCEPT_BENCH_FAIL ?= 0
 
 check-activity: $(CHECKS_POWER_DIR)/load.saif
 
-$(CHECKS_POWER_DIR)/windows.txt: $(CHECKS_NETLIST) $(CHECKS_BENCH_FILES)
+$(CHECKS_POWER_DIR)/windows.txt: $(CHECKS_NETLIST) $$(CHECKS_BENCH_FILES)
 	@echo "activity: workload run on $(CHECKS_NETLIST), log in $(CHECKS_POWER_DIR)/workload.log"
 	@mkdir -p $(CHECKS_POWER_DIR)
 	@rm -f $@
@@ -180,13 +181,6 @@ check-power: $(CHECKS_POWER_DIR)/load.saif $(CHECKS_POWER_DIR)/idle.saif
 	  $(call CHECKS_SHOW,$(CHECKS_POWER_DIR)/idle_power.log); \
 	  test $$status -eq 0 && grep -q '^IDLE POWER PASS' $(CHECKS_POWER_DIR)/idle_power.log
 
-# Placed layout for the Gray pointer case, written by the router's own tool
-$(CHECKS_DIR)/layout/3_place.def: $(CHECKS_PLACED_ODB)
-	@mkdir -p $(@D)
-	echo 'read_db $(CHECKS_PLACED_ODB); write_def $@.tmp' > $(@D)/write_def.tcl
-	$(LAYPNR) -exit $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1 || { tail -5 $(@D)/write_def.log; exit 1; }
-	mv $@.tmp $@
-
 # Bad inputs
 # Each check runs once on a corrupted input and must fail for the expected
 # reason:
@@ -202,16 +196,16 @@ $(CHECKS_DIR)/layout/3_place.def: $(CHECKS_PLACED_ODB)
 #           power is all of full load
 CHECKS_BAD = $(CHECKS_DIR)/bad
 
-check-bad-inputs: $(CHECKS_PLACED_DEF) $(CHECKS_NETLIST) $(CHECKS_POWER_DIR)/load.saif $(SRAM_LEF) $(SRAM_LIB)
+check-bad-inputs: $$(CHECKS_PLACED_DEF) $$(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECKS_POWER_DIR)/load.saif $$(SRAM_LEF) $$(SRAM_LIB)
 	@mkdir -p $(CHECKS_BAD)
 	@echo "bad inputs: gray pointers with a far synchronizer"
 	sed -f tests/cases/gray_far_synchronizer.sed $(CHECKS_PLACED_DEF) > $(CHECKS_BAD)/gray_far_synchronizer.def
 	! cmp -s $(CHECKS_PLACED_DEF) $(CHECKS_BAD)/gray_far_synchronizer.def
-	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_DEF=$(CHECKS_BAD)/gray_far_synchronizer.def CHECK_SDC=constraints/dmc_func.sdc \
+	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_WORK=$(CHECKS_BAD) CHECK_DEF=$(CHECKS_BAD)/gray_far_synchronizer.def CHECK_SDC=constraints/dmc_func.sdc \
 	  timeout 900 $(CHECKS_OPENROAD) scripts/gray_skew.tcl > $(CHECKS_BAD)/gray.log 2>&1
 	@grep -e '  over' -e '^GRAY SKEW FAIL' $(CHECKS_BAD)/gray.log
 	@echo "bad inputs: clock tree against a clock-path slew limit of 20 ps"
-	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_DEF=$(CHECKS_DEF) CHECK_MODE=func \
+	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_WORK=$(CHECKS_BAD) CHECK_DEF=$(CHECKS_DEF) CHECK_MODE=func \
 	  CHECK_SDC="constraints/dmc_func.sdc tests/cases/clock_tight_slew.sdc" \
 	  timeout 1800 $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BAD)/clock.log 2>&1
 	@grep -m 3 'FAIL clock .*: slew' $(CHECKS_BAD)/clock.log
@@ -229,7 +223,7 @@ check-bad-inputs: $(CHECKS_PLACED_DEF) $(CHECKS_NETLIST) $(CHECKS_POWER_DIR)/loa
 	  CHECKS_XCHECK_NETLIST=$(CHECKS_BAD)/xcheck_tied_reset.v CHECKS_XCHECK_LOG=$(CHECKS_BAD)/xcheck.log > /dev/null 2>&1
 	@grep 'host_rd_valid is unknown' $(CHECKS_BAD)/xcheck.log
 	@echo "bad inputs: idle power with the full-load activity in the idle window"
-	@! $(CHECKS_POWER_ENV) \
+	@! $(CHECKS_POWER_ENV) CHECK_WORK=$(CHECKS_BAD) \
 	  CHECK_IDLE_ACTIVITY=$(CHECKS_POWER_DIR)/load.saif CHECK_IDLE_WINDOW="$$(cut -d' ' -f3,4 $(CHECKS_POWER_DIR)/windows.txt)" \
 	  CHECK_LOAD_ACTIVITY=$(CHECKS_POWER_DIR)/load.saif CHECK_LOAD_WINDOW="$$(cut -d' ' -f3,4 $(CHECKS_POWER_DIR)/windows.txt)" \
 	  timeout 1800 $(CHECKS_OPENROAD) scripts/idle_power.tcl > $(CHECKS_BAD)/power.log 2>&1
