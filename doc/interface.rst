@@ -435,7 +435,7 @@ BL = 8 at tCK = 6.25 ns.
      - PRE to ACT, REF or MRS, same bank; PRE all to ACT, REF or MRS
      - 2
    * - ``t_ras``
-     - ACT to PRE, same bank
+     - ACT to PRE, same bank (at least 2)
      - 4
    * - ``t_rc``
      - ACT to ACT, same bank
@@ -471,7 +471,9 @@ BL = 8 at tCK = 6.25 ns.
 Each bound holds between commands from ``CMD`` too. A PRE to a bank that has no
 open row is never issued, and PRE all is issued only by refresh and ``CMD``.
 When the oldest request is a write still waiting for its data and needs a PRE,
-younger requests to that bank wait for the host's write data.
+younger requests to that bank wait for the host's write data. While the oldest
+request hits the open row of its bank, no younger request precharges that
+bank. The host must deliver write data without waiting for read data.
 
 Refresh falls due every ``t_refi`` cycles, counted from the previous due point
 so that refreshes do not drift. The first refresh falls due in the first cycle
@@ -655,7 +657,9 @@ answer in the first access cycle.
 The timing registers reset to the defaults of the table above, with ``wdl`` = 4
 and ``t_refi`` = 312 (3.9 us, the DDR2 interval above 85 C). A timing field
 written below its minimum is stored as the minimum: 4 for ``wdl``, 64 for
-``t_refi`` and 1 for every other field. The core uses its own copy of the
+``t_refi``, 2 for ``t_ras`` and 1 for every other field. A ``t_ras`` of 1 would
+let an entry precharge the row it has just opened, because the row-hit flags
+are recomputed one cycle after an ACT. The core uses its own copy of the
 timing values, taken at each write of ``CTRL.LOAD``, and keeps it through
 ``rst_apb_n``; ``rst_core_n`` returns the copy to the defaults.
 

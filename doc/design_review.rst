@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it. A second review of the plan added cases
+R1 to R5. Each row gives the failing case, its severity, the fix that the
+specification now carries and the test or run that covers it. The test names
+are the bench runs (``+test=NAME``) and the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Same-ID reads that may issue out of order but must return in order. A
+       write to block X holds its data back, a read of X with ID 7 waits
+       behind it, and 32 younger ID-7 row-hit reads take every return slot and
+       cannot drain behind the older read, which never gets a slot. In a
+       milder case a younger row hit waits 25 cycles in the return buffer.
+     - high
+     - Same-ID reads issue in arrival order. A younger read whose ID matches an
+       older unissued read is not ready.
+     - ``test=order``: held write data, blocked read, 32 same-ID row hits; the
+       row-miss and row-hit pair with the latency assertion. Ordering model.
+   * - 2
+     - A request whose CRC fails is handled by its command bit, which may be
+       the wrong bit. A read taken for a write swallows the next write's data,
+       and every later write is paired with the wrong data.
+     - high
+     - Any CRC failure on entry is fatal. Both host request channels stop,
+       the failure is counted and raises ``apb_irq``, and only ``rst_core_n``
+       resumes traffic.
+     - ``test=crc``: a flipped command bit, ID bit and address bit, each in its
+       own reset epoch.
+   * - 3
+     - The lane clock stops after the last data edge, but the captured word was
+       written into the elastic buffer one lane edge later, so the last word of
+       a read never reaches the core.
+     - high
+     - Each lane word is written from the pins straight into the elastic
+       buffer, and the Gray pointer advances on the sampling edge.
+     - ``test=lanes``: the PHY model stops each lane clock right after the
+       last data edge of isolated single reads on every lane.
+   * - 4
+     - Oldest-ready-first with per-bank readiness lets a row-hit write stream
+       in a bank starve an older row miss in that bank, and a due refresh whose
+       precharge never becomes legal.
+     - high
+     - When the oldest entry or a due refresh needs a PRE in a bank, no younger
+       request starts its first burst in that bank.
+     - ``test=refresh``: a sustained row-hit write stream against an older row
+       miss and a due refresh, with the refresh interval and a bounded wait
+       asserted. Ordering model liveness.
+   * - 5
+     - REF could fall between one request's bursts, but DDR2 REF is all-bank
+       and needs every bank precharged.
+     - medium
+     - A due refresh waits for the request in progress, precharges all banks
+       and then issues REF.
+     - ``test=refresh``: refresh falls due in each cycle of a request's
+       bursts, and the DRAM model checks that every bank is idle at REF.
+   * - 6
+     - A read in the first cycle after ``rst_core_n`` issues before the lane
+       resets are released, and a REF just before a short reset is followed
+       by a precharge inside tRFC.
+     - high
+     - A start-up count of 32 cycles covers tRFC and the read latency. No
+       command issues before it, and the host port opens only after software
+       initialization.
+     - ``test=reset``: a read in the first cycle after reset, and a reset right
+       after a REF at the minimum reset length, with tRFC checked.
+   * - 7
+     - Wrong-address detection covered only the 32 beats of a request, but a
+       fault on the address pins hits one command, which is one burst.
+     - medium
+     - The code detects every address difference within every host word, which
+       is stronger than within every burst (see R1 and R5).
+     - ``make check-ecc`` (rank of every host word's address matrix and the
+       beat-order faults); ``test=fault``: injection on the driven row and
+       column.
+   * - 8
+     - The read-return budget left out the return SRAM's write-to-read
+       turnaround of one cycle.
+     - low
+     - Budget corrected to 9 cycles against the limit of 12.
+     - The bench's read-return latency assertion in ``test=latency``.
+   * - 9
+     - The core clock insertion had no budget. From a north-edge pin to the far
+       south corners is 2.3 to 2.6 mm, which reaches about 3.5 ns at the slow
+       corner with the mux and gate.
+     - medium
+     - The clock pin is at the middle of the north edge with the gates beside
+       it, and the budget is about 3.0 ns.
+     - The clock-tree trial on the trial floorplan and the insertion-delay
+       script on the routed layout.
+   * - R1
+     - Address columns that change with the burst index give each burst its
+       own matrix. Data from a wrong burst then gives ``M0(A) xor M1(A')``,
+       which can be zero although each matrix has full rank, so another
+       burst's data returns as ok.
+     - high
+     - The address columns depend only on the beat's position in the burst.
+       The beat-order changes that faults on A2 to A0 cause are checked
+       separately.
+     - ``make check-ecc``; ``test=fault`` with column bits A0 to A5 flipped.
+   * - R2
+     - After a CRC failure ``host_wr_ready`` stays low, so an earlier write
+       never gets its data and a read of the same block waits behind it
+       forever.
+     - high
+     - The block keeps accepting the words still owed to writes accepted
+       before the failing request, and then holds ``host_wr_ready`` low.
+     - ``test=crc``: a write accepted before the bad request with its data
+       still outstanding, and a read of the same block behind it.
+   * - R3
+     - Traffic resumed after ``rst_core_n`` alone with default timing while
+       the DRAM's setup was lost, and nothing held refresh back during the
+       DRAM's initialization wait.
+     - medium
+     - ``rst_core_n`` drives CKE low and resets the timing copy. The scheduler,
+       refresh and host port wait until software has initialized the DRAM
+       through ``CMD`` and written ``CTRL.LOAD``. Memory contents are lost.
+     - ``test=reset``: a host request in the first cycle after reset waits
+       for ``INIT_DONE``; the DRAM model checks the initialization order.
+   * - R4
+     - A good read of X accepted just behind a bad-CRC write to X would enter
+       the queue with no older entry for X and return the old contents as ok.
+     - high
+     - Every request accepted after the failing one is discarded without
+       execution or response.
+     - ``test=crc``: a read accepted in the cycle right after the bad request.
+   * - R5
+     - Detection guaranteed per burst lets the first host word of a burst
+       leave with status ok when only its second word detects the wrong
+       address.
+     - medium
+     - Rank 27 over each four-beat host word.
+     - ``make check-ecc``.
+   * - M1
+     - Found by the ordering model. A write W is the oldest in bank 0 row 0, a
+       younger read R needs row 1 and bank-1 reads keep arriving. R opens row 1
+       while W lacks data, W then reopens row 0, and R, oldest ready in the
+       next cycle, precharges it again, every 6 cycles.
+     - high
+     - While the oldest request hits the open row of its bank, no younger
+       request precharges that bank.
+     - Pick model (``make model``, and ``make -C model model-fault`` shows the
+       starvation without the rule); ``test=order``.
