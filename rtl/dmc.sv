@@ -1,6 +1,6 @@
 // Duffeyra-DMC top level
 module dmc #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 28
 ) (
   // clocks and resets
   input  logic        core_clk,
@@ -273,6 +273,7 @@ module dmc #(
   logic [21:0] wb_alloc_block;
   logic        rb_slot_free;
   sched_cmd_t  cmd;
+  logic        act_next;
 
   logic [7:0]                              bank_open;
   logic [7:0][13:0]                        bank_row;
@@ -341,6 +342,7 @@ module dmc #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_scheduler (
     .clk            (clk_core),
+    .clk_gated      (clk_format),
     .rst_n          (rst_n),
     .timing         (timing),
     .started        (started),
@@ -352,6 +354,7 @@ module dmc #(
     .init_cmd_done  (init_cmd_done),
     .rb_slot_free     (rb_slot_free),
     .cmd              (cmd),
+    .act_next         (act_next),
     .entry_ready      (entry_ready),
     .entry_write      (entry_write),
     .entry_row_hit    (entry_row_hit),
@@ -389,6 +392,7 @@ module dmc #(
     .clk_gated      (clk_format),
     .rst_n          (rst_n),
     .cmd            (cmd),
+    .act_next       (act_next),
     .wdl            (timing.wdl),
     .fault_row_arm  (fault_row_arm),
     .fault_col_arm  (fault_col_arm),

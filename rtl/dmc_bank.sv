@@ -1,6 +1,7 @@
 // DRAM bank state
 module dmc_bank (
   input  logic        clk,
+  input  logic        clk_gated,
   input  logic        rst_n,
 
   // same-bank bounds
@@ -13,10 +14,12 @@ module dmc_bank (
 
   // commands to this bank in the current cycle
   input  logic        activate,
-  input  logic [13:0] activate_row,
   input  logic        precharge,
   input  logic        read,
   input  logic        write,
+
+  // row of an ACT issued in the previous cycle
+  input  logic [13:0] activate_row_q,
 
   // registered state
   output logic        open,
@@ -46,9 +49,11 @@ module dmc_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (activate) begin
-      row_q <= activate_row;
+  // Record the row a cycle after the ACT, from the registered command, so that the gate of the row
+  // records can open a cycle ahead. In that cycle the row is passed on from the command.
+  always_ff @(posedge clk_gated) begin
+    if (row_event_q && open_q) begin
+      row_q <= activate_row_q;
     end
   end
 
@@ -95,7 +100,7 @@ module dmc_bank (
   );
 
   assign open      = open_q;
-  assign row       = row_q;
+  assign row       = row_event_q ? activate_row_q : row_q;
   assign row_event = row_event_q;
 
 endmodule

@@ -7,6 +7,7 @@ module dmc_formatter
   input  logic             rst_n,
 
   input  sched_cmd_t       cmd,
+  input  logic             act_next,
   input  logic [3:0]       wdl,
   input  logic             fault_row_arm,
   input  logic             fault_col_arm,
@@ -256,12 +257,13 @@ module dmc_formatter
     if (pin_act) row_record_q[phy_ba[2:0]] <= phy_addr[13:0];
   end
 
-  // Clock the record only in the cycle after an ACT reaches the pins.
+  // Clock the row records only in the two cycles after an ACT leaves the scheduler. The
+  // scheduler's bank rows take it in the first and this record in the second, once it is on the pins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cg_en <= 1'b0;
     end else begin
-      cg_en <= is_act;
+      cg_en <= act_next || is_act;
     end
   end
 

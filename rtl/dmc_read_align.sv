@@ -71,8 +71,9 @@ module dmc_read_align (
     end
   end
 
-  // count dropped words, one pulse each
-  assign drop       = overflow_sync ^ overflow_prev_q;
+  // Count dropped words, one pulse each. A toggle before the start-up count ends comes from the
+  // lane clears and is ignored, as the lane words are.
+  assign drop       = (overflow_sync ^ overflow_prev_q) & {3{started}};
   assign drop_total = 4'(drop_pending_q) + 4'(drop[0]) + 4'(drop[1]) + 4'(drop[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin

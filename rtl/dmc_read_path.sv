@@ -190,11 +190,13 @@ module dmc_read_path (
     .busy_next       (host_busy_next)
   );
 
-  // clock enables, one cycle ahead
+  // Enable the clocks one cycle ahead. The host gate stays open in reset, so that the host
+  // registers behind it are cleared even where the reset never falls (a simulation from a random
+  // start).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cg_en_read <= 1'b0;
-      cg_en_host <= 1'b0;
+      cg_en_host <= 1'b1;
     end else begin
       cg_en_read <= read_busy_next;
       cg_en_host <= host_busy_next || rb_wr_en_next;

@@ -39,12 +39,9 @@ module dmc_regs_apb
     .q     (ack_seen)
   );
 
-  // decode the setup phase
-  logic      setup;
+  // decode the address
   core_sel_t setup_sel;
   logic      setup_apb;
-
-  assign setup = apb_psel && !apb_penable;
 
   always_comb begin
     setup_sel = SEL_NONE;
@@ -90,13 +87,29 @@ module dmc_regs_apb
     endcase
   end
 
+  // Start a transfer on psel alone, because a setup phase that falls in the last cycles of
+  // rst_apb_n is missed and its access phase would then wait for pready forever. The state returns
+  // to idle only after the access phase that ended a transfer.
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_CORE,
+    APB_END
+  } apb_state_t;
+
+  apb_state_t state_q;
+  logic       start;
+
+  assign start = (state_q == APB_IDLE) && apb_psel;
+
   // write the APB registers
   logic       apb_write;
   logic [2:0] unused_pwdata;
+  logic       unused_penable;
 
-  assign unused_pwdata = apb_pwdata[31:29];
+  assign unused_pwdata  = apb_pwdata[31:29];
+  assign unused_penable = apb_penable;
 
-  assign apb_write = setup && apb_pwrite && setup_apb;
+  assign apb_write = start && apb_pwrite && setup_apb;
 
   function automatic logic [11:0] at_least(input logic [11:0] value, input logic [11:0] minimum);
     return (value < minimum) ? minimum : value;
@@ -136,18 +149,9 @@ module dmc_regs_apb
     end
   end
 
-  // run the transfer
-  typedef enum logic [1:0] {
-    APB_IDLE,
-    APB_CORE,
-    APB_END
-  } apb_state_t;
-
-  apb_state_t state_q;
-
   // hold the core access
   always_ff @(posedge apb_clk) begin
-    if ((state_q == APB_IDLE) && setup) begin
+    if (start) begin
       held_sel   <= setup_sel;
       held_write <= apb_pwrite;
       held_wdata <= apb_pwdata[19:0];
@@ -178,7 +182,7 @@ module dmc_regs_apb
       apb_prdata  <= 32'd0;
       unique case (state_q)
         APB_IDLE: begin
-          if (setup) begin
+          if (start) begin
             if (setup_apb) begin
               state_q    <= APB_END;
               apb_pready <= 1'b1;

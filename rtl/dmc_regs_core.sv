@@ -241,6 +241,9 @@ module dmc_regs_core
   // count start-up, release lanes
   logic [5:0] startup_count_q;
 
+  // The lane clears rise for the first cycle of the count and fall again, so that every lane flop
+  // sees a falling clear after reset even where the clear was already low and the lane clock is
+  // stopped (a simulation from a random start). The lanes then stay clear until the count ends.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       startup_count_q <= 6'd0;
@@ -248,6 +251,7 @@ module dmc_regs_core
       lane_rst_n      <= 3'b000;
     end else if (!started) begin
       startup_count_q <= startup_count_q + 6'd1;
+      lane_rst_n      <= {3{startup_count_q == 6'd0}};
       if (startup_count_q == 6'(STARTUP_CYCLES - 1)) begin
         started    <= 1'b1;
         lane_rst_n <= 3'b111;

@@ -198,7 +198,7 @@ module dmc_req_queue #(
       if (i < j) begin : g_pair
         logic conflict_q;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge clk_gated) begin
           if (place && alloc_entry[j]) begin
             conflict_q <= in_match[i];
           end else if (place && alloc_entry[i]) begin
@@ -218,7 +218,7 @@ module dmc_req_queue #(
   dmc_queue_age #(
     .DEPTH (DEPTH)
   ) u_age (
-    .clk         (clk),
+    .clk         (clk_gated),
     .alloc       (place),
     .alloc_entry (alloc_entry),
     .older       (older)
@@ -261,30 +261,27 @@ module dmc_req_queue #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q[i]       <= 1'b0;
-        write_q[i]       <= 1'b0;
-        bank_q[i]        <= '0;
         row_hit_q[i]     <= 1'b0;
         data_q[i]        <= 1'b0;
         ready_entry_q[i] <= 1'b0;
       end else begin
         valid_q[i]       <= valid_d[i];
-        bank_q[i]        <= bank_d[i];
         row_hit_q[i]     <= row_hit_d[i];
         data_q[i]        <= data_d[i];
         ready_entry_q[i] <= ready_nofree[i] && !entry_free[i];
-        if (written) begin
-          write_q[i] <= in_write_q;
-        end
       end
     end
 
-    // Write the payload on the gated clock
+    // Write the payload, and the flags that change only with it, on the gated clock. None needs a
+    // reset, because each is read only while its entry is valid.
     always_ff @(posedge clk_gated) begin
       if (written) begin
-        addr_q[i] <= in_addr_q;
-        id_q[i]   <= in_id_q;
-        crc_q[i]  <= in_crc_q;
-        slot_q[i] <= in_write_q ? wb_next_slot : 5'd0;
+        write_q[i] <= in_write_q;
+        bank_q[i]  <= in_bank;
+        addr_q[i]  <= in_addr_q;
+        id_q[i]    <= in_id_q;
+        crc_q[i]   <= in_crc_q;
+        slot_q[i]  <= in_write_q ? wb_next_slot : 5'd0;
       end
     end
   end

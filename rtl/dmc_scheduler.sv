@@ -5,6 +5,7 @@ module dmc_scheduler
   parameter int QUEUE_DEPTH = 32
 ) (
   input  logic                                    clk,
+  input  logic                                    clk_gated,
   input  logic                                    rst_n,
   input  timing_t                                 timing,
   input  logic                                    started,
@@ -20,8 +21,9 @@ module dmc_scheduler
   // read return
   input  logic                                    rb_slot_free,
 
-  // command to the formatter
+  // command to the formatter, and an ACT in it from the next cycle on
   output sched_cmd_t                              cmd,
+  output logic                                    act_next,
 
   // queue entries
   input  logic [QUEUE_DEPTH-1:0]                  entry_ready,
@@ -138,25 +140,26 @@ module dmc_scheduler
   // Keep the same-bank bounds
   for (genvar b = 0; b < 8; b++) begin : g_bank
     dmc_bank u_bank (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .t_rcd         (timing.t_rcd),
-      .t_rp          (timing.t_rp),
-      .t_ras         (timing.t_ras),
-      .t_rc          (timing.t_rc),
-      .t_rtp         (timing.t_rtp),
-      .t_wr          (timing.t_wr),
-      .activate      (bank_activate[b]),
-      .activate_row  (grant_block[21:8]),
-      .precharge     (bank_precharge[b]),
-      .read          (bank_read[b]),
-      .write         (bank_write[b]),
-      .open          (bank_open[b]),
-      .row           (bank_row[b]),
-      .can_activate  (can_activate[b]),
-      .can_precharge (can_precharge[b]),
-      .can_access    (can_access[b]),
-      .row_event     (row_event[b])
+      .clk            (clk),
+      .clk_gated      (clk_gated),
+      .rst_n          (rst_n),
+      .t_rcd          (timing.t_rcd),
+      .t_rp           (timing.t_rp),
+      .t_ras          (timing.t_ras),
+      .t_rc           (timing.t_rc),
+      .t_rtp          (timing.t_rtp),
+      .t_wr           (timing.t_wr),
+      .activate       (bank_activate[b]),
+      .precharge      (bank_precharge[b]),
+      .read           (bank_read[b]),
+      .write          (bank_write[b]),
+      .activate_row_q (cmd_q.addr),
+      .open           (bank_open[b]),
+      .row            (bank_row[b]),
+      .can_activate   (can_activate[b]),
+      .can_precharge  (can_precharge[b]),
+      .can_access     (can_access[b]),
+      .row_event      (row_event[b])
     );
   end
 
@@ -498,6 +501,7 @@ module dmc_scheduler
 
   // Drive the outputs
   assign cmd            = cmd_q;
+  assign act_next       = cmd_d.valid && (cmd_d.op == CMD_ACT);
   assign init_cmd_done  = init_cmd_done_q;
   assign row_event_open = cmd_q.valid && (cmd_q.op == CMD_ACT);
   assign row_event_row  = cmd_q.addr;

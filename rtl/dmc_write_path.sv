@@ -376,10 +376,11 @@ module dmc_write_path (
     .wb_next_slot  (wb_next_slot)
   );
 
-  // enable the clock a cycle ahead
+  // Enable the clock a cycle ahead. The gate stays open in reset, so that the PHY data registers
+  // behind it are cleared even where the reset never falls (a simulation from a random start).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cg_en <= 1'b0;
+      cg_en <= 1'b1;
     end else begin
       cg_en <= wb_alloc || ready_next || accept || in_valid_q
             || read_en_next || read_en_q || read_out_q || capture_valid_q;
