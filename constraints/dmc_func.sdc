@@ -129,9 +129,9 @@ foreach lane {0 1 2} {
 }
 
 # Lane resets
-# The core clears each lane domain asynchronously and releases the clear only
-# while the lane clock is stopped, at least 16 core cycles before the first
-# read. One core period bounds the clear to every lane flop.
+# The core clears each lane domain asynchronously. The clear falls again one
+# cycle into the start-up count and is released for good only at its end,
+# while the lane clock is stopped, before the first read. One core period bounds the clear to every lane flop.
 foreach lane {0 1 2} {
   set lane_clears [all_registers -clock lane_clk$lane -async_pins]
   set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clears

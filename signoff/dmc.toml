@@ -89,7 +89,7 @@ reason = "each lane word is written before the write pointer that covers it, and
 scheme = "other"
 from = ["u_apb_regs.u_core_end.lane_rst_n*"]
 modes = ["func"]
-reason = "the core clears each lane domain asynchronously and releases the clear only while the lane clock is stopped, at least 16 core cycles before the first read, so no lane edge meets the release"
+reason = "the core clears each lane domain asynchronously; after one cycle at the start of the start-up count the clear is asserted again and released for good only at the count's end, while the lane clock is stopped and before the first read, so no lane edge meets the final release"
 
 # resets
 [[crossing]]

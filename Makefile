@@ -1,0 +1,107 @@
+# Duffeyra-DMC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+DMC_HOME := $(abspath .)
+DMC_BUILD := $(DMC_HOME)/build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 8
+
+# Tools and run-time views
+include tools/tools.mk
+include mk/views.mk
+
+.PHONY: help
+help:
+	@echo "make ci           the checks that run on every landing"
+	@echo "make bench        lock, design, bench and mutants through sign-off"
+	@echo "make check-codes  SEC-DED and CRC-8 checks, with their bad inputs"
+	@echo "make synth        synthesis"
+	@echo "make place        flow through global placement, with scan stitched"
+	@echo "make early        sign-off's early run on the placed layout"
+	@echo "make check-floorplan"
+	@echo "make eqcheck-placed  placed netlist equal to the RTL"
+	@echo "make route        flow through detailed routing, fill and GDS"
+	@echo "make signoff      whole sign-off of the routed layout and the own checks"
+	@echo "make model        ordering models (not in CI)"
+
+# Ordering models
+.PHONY: model
+model:
+	command -v rumur > /dev/null || DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur
+	$(MAKE) -C model model
+
+# Code checks
+.PHONY: check-codes
+check-codes:
+	@echo "check-codes: SEC-DED code of the package"
+	$(PYTHON) tests/check_ecc_code.py
+	@echo "check-codes: a package with a rank fault must fail"
+	! $(PYTHON) tests/check_ecc_code.py --package tests/cases/ecc_bad_rank_pkg.sv > $(DMC_BUILD)/ecc_bad_rank.log 2>&1
+	grep -q "FAIL host word half 0 has address rank 26" $(DMC_BUILD)/ecc_bad_rank.log
+	@echo "check-codes: a package with a beat-order fault must fail"
+	! $(PYTHON) tests/check_ecc_code.py --package tests/cases/ecc_bad_order_pkg.sv > $(DMC_BUILD)/ecc_bad_order.log 2>&1
+	grep -q "gives zero syndrome in all four beats" $(DMC_BUILD)/ecc_bad_order.log
+	@echo "check-codes: CRC-8 and the RTL against the reference"
+	$(PYTHON) tests/check_crc8.py
+	@echo "check-codes: a wrong CRC vector must fail"
+	! $(PYTHON) tests/check_crc8.py --vectors tests/cases/crc8_bad_vectors.txt > $(DMC_BUILD)/crc_bad.log 2>&1
+	grep -q "FAIL vector 17" $(DMC_BUILD)/crc_bad.log
+
+# Function through sign-off
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS) --only lock,design,bench,mutants --out $(DMC_BUILD)/signoff/bench
+
+# Layout flow
+FLOW_WORK ?= $(DMC_BUILD)/flow/work
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/dmc/base
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(DMC_HOME)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  SYNTH_NETLIST_FILES=$(DMC_HOME)/$(SYNTH_NETLIST) SRAM_LEF=$(DMC_HOME)/$(SRAM_LEF) SRAM_LIB=$(DMC_HOME)/$(SRAM_LIB) \
+  NUM_CORES=$(THREADS)
+FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: place route
+place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+
+$(FLOW_RESULTS)/3_place.odb: $(SYNTH_NETLIST) $(SRAM_LEF) $(SRAM_LIB) $(wildcard flow/*.tcl) flow/config.mk constraints/dmc.sdc
+	@echo "place: flow through placement in $(FLOW_WORK)"
+	mkdir -p $(FLOW_WORK)
+	$(FLOW_MAKE) place > $(FLOW_WORK)/place.log 2>&1 || { tail -30 $(FLOW_WORK)/place.log; exit 1; }
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/3_place.odb
+
+route: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb
+	@echo "route: flow through routing, fill and GDS in $(FLOW_WORK)"
+	$(FLOW_MAKE) $(FLOW_KEEP) finish > $(FLOW_WORK)/route.log 2>&1 || { tail -30 $(FLOW_WORK)/route.log; exit 1; }
+
+# Placed design against the floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
+	FLOW_CONFIG=flow/config.mk CHECK_LEFS="$(CHECK_LEFS)" \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# Early sign-off of the placed layout
+.PHONY: early
+early: $(FLOW_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS) --early $(FLOW_RESULTS)/3_place.def --out $(DMC_BUILD)/signoff/early
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: eqcheck-placed
+eqcheck-placed: $(FLOW_RESULTS)/3_place.def
+	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/placed
+
+.PHONY: ci
+ci: check-codes bench synth place check-floorplan early eqcheck-placed
+	@echo "ci: done"
+
+# Whole sign-off
+.PHONY: signoff
+signoff: route
+	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS)

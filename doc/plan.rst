@@ -1,0 +1,209 @@
+Duffeyra-DMC implementation plan
+================================
+
+Duffeyra-DMC is the address-protected DDR2 command and data path of a memory
+controller, built flat in sky130hd at 80 MHz with six 256x32 SRAM macros. This
+plan gives the microarchitecture, the clocking, the floorplan and the budgets
+behind them. The behaviour at the ports and registers is in the interface
+specification, and the reasons for several rules are in the design review.
+
+Data flow
+---------
+
+A request enters at the north edge, passes its CRC check and waits in the
+queue. Its write data is encoded and held in the write buffer. The scheduler
+picks one command a cycle, and the formatter drives it to the PHY on the south
+edge, where the write path also drives the write data. Read data comes back on
+the three lanes at the south edge, is aligned, held encoded in the return
+buffer and checked and corrected on its way to the host port on the north edge.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Clock
+   * - ``dmc_req_queue``
+     - input register, CRC-8 check, ``QUEUE_DEPTH`` entries in flops, age matrix
+     - core
+   * - ``dmc_scheduler``
+     - eight ``dmc_bank`` machines, ``dmc_refresh``, oldest-ready-first pick
+     - core
+   * - ``dmc_write_path``
+     - write-data intake, four SEC-DED encoders, three write-buffer SRAMs,
+       write-data registers to the PHY
+     - core
+   * - ``dmc_formatter``
+     - command slots with parity, per-bank record of the driven row, CRC
+       recheck, fault injection on the address pins
+     - core
+   * - ``dmc_lane`` (three)
+     - eight-word elastic buffer written from the pins, Gray write pointer,
+       read-pointer synchronizer
+     - ``lane_clkN``
+   * - ``dmc_read_path``
+     - write-pointer synchronizers, lane alignment, issued-burst FIFO, three
+       return SRAMs, slot table, four syndrome and correction units, host
+       return
+     - core
+   * - ``dmc_apb_regs``
+     - registers, counters, start-up count, handshake between the APB and core
+       domains
+     - APB and core
+
+SRAMs, clock gates, clock multiplexers and synchronizers stand behind the
+wrappers ``dmc_sram_256x32``, ``dmc_clock_gate``, ``dmc_clock_mux``,
+``dmc_sync`` and ``dmc_reset_sync``.
+
+Memories
+--------
+
+Each buffer holds 32 requests of 768 encoded bits in three
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, one for each byte lane, at address
+``{slot[4:0], word[2:0]}``. A macro word is four beats of one byte lane, which
+is one core cycle of one lane. Port 0 writes and port 1 reads. The macro
+samples its inputs on the rising edge, writes on the falling edge and gives
+read data after the falling edge. Read data is therefore captured at the next
+rising edge by a register beside the read pins (``rd_capture_q``), and decoding
+starts in the following cycle. A word written in one cycle can be read in the
+next at the earliest.
+
+The write buffer slot is taken when a write request enters the queue and freed
+when its last burst's words have been read out. The return buffer is a
+circular buffer of 32 slots. A read takes the next slot at its first burst,
+because reads return in the order of their bursts, and the slot is freed when
+the host takes its last word.
+
+Queue and scheduling
+--------------------
+
+The pick is a single-cycle loop. Each entry keeps registered flags (bank
+one-hot, row hit, data present, hazard), the eight bank machines publish
+registered can-activate, can-precharge and can-access bits, and the age matrix
+picks the oldest ready entry. The pick and the bank timer update finish in the
+same cycle. The row-hit flags of the entries are recomputed one cycle after an
+ACT or PRE, which costs no row-hit throughput.
+
+On row hits a request takes four bursts of two core cycles each, so the
+channel moves one 64-byte request every 8 core cycles. Peak throughput does not
+change with queue depth, which sets only how many requests can wait.
+
+A request accepted in cycle a is in the input register in a+1, where its CRC is
+checked and its entry written, is valid in a+2 and ready in a+3, and can have
+its first command in a+4. The entry is written before the CRC result is known,
+and only its valid bit waits for it, because the CRC is a long path.
+``host_req_ready`` stays 0 for two cycles after a write, so that the write
+buffer's free-slot count is always up to date. A new request takes the lowest
+free entry.
+
+Each entry pair has one bit that says the younger must wait: same block
+address, or two reads with the same ID. The older entry blocks the younger one
+until its first burst issues. After that the rule that bursts are never
+interleaved keeps the younger one back until the older one's last burst.
+
+The pick serves, in this order, a command from ``CMD``, refresh, the next burst
+of the request in progress, and then the oldest entry whose next command is
+allowed. A younger entry may precharge a bank only when no ready entry hits its
+open row, and may not open a row in a bank where the oldest entry needs
+another row. No first burst issues in the cycle after a request's last burst,
+which covers the one-cycle lag of the oldest flag. The bank machines take their
+row-hit state one cycle after the ACT or PRE, and that bank is blocked for
+that cycle.
+
+Refresh falls due at the first cycle of ``INIT_DONE`` and every ``t_refi``
+after that. The first due refresh also provides the PRE all that the first ACT
+needs.
+
+Write path
+----------
+
+A write-data word accepted in cycle c is registered in c+1, encoded and written
+into the write-buffer register in c+2, and taken by the macros in c+3, where
+``wb_filled`` marks the slot complete after the eighth word. A list of the
+accepted writes in arrival order tells which slot each word goes to.
+
+For a WR on the pins in cycle t, the buffer is read at t+``wdl``-3 and
+t+``wdl``-2, captured beside the read pins, and driven to the PHY registers at
+t+``wdl`` and t+``wdl``+1. A small FIFO holds the pending WRs, so WRs every two
+cycles are served. The slot is freed at the second read of the last burst.
+
+Read path
+---------
+
+The lanes pop together when each has a word. The aligned 96-bit word goes to
+the return buffer at ``{slot, burst, half}`` from the head of the issued-burst
+FIFO, which holds 16 bursts. A count of buffer writes against the reader's
+position tells when a word may be read. The read pipeline (macro read,
+``rd_capture_q``, syndrome register) never stalls, and a four-entry skid buffer
+behind the host output register absorbs ``host_rd_ready``, with a credit count
+of five. Once a lane has dropped a word, every later word is marked
+uncorrectable until reset, because shifted words with equal data would
+otherwise pass the check.
+
+Registers
+---------
+
+The APB end answers ``ID``, ``IRQ_ENABLE`` and the timing registers itself. For
+the core registers it raises a four-phase request with the address, data and
+timing values held, and waits for the core end's acknowledge. Each end is
+reset by its own domain's reset and by the other domain's reset through a
+``dmc_reset_sync``. A transfer starts on ``apb_psel`` alone, so a setup phase
+during the release of the APB reset is not lost.
+
+Read return budget
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles, worst case
+   * - Elastic-buffer write and pointer update on the sampling lane edge
+     - 0
+   * - Write-pointer synchronizer, two stages plus phase
+     - 3
+   * - Elastic-buffer read and lane alignment
+     - 1
+   * - Return SRAM write
+     - 1
+   * - Write-to-read turnaround, since the macro writes on the falling edge
+     - 1
+   * - Return SRAM read and capture
+     - 1
+   * - Syndrome and address check
+     - 1
+   * - Correction and host output register
+     - 1
+   * - Total, against the limit of 12
+     - 9
+
+Clocks and resets
+-----------------
+
+Each clock port passes a ``dmc_clock_mux`` that selects ``scan_clk`` in scan
+mode. The core clock pin is at the middle of the north edge. Its insertion
+budget at the slow corner is the mux (0.5 ns), the gate (0.55 ns), a trunk of
+at most 2.6 mm through the macro channels (1.6 ns) and one leaf level
+(0.35 ns), about 3.0 ns against the limit of 3.5 ns.
+
+The five core clock gates (``sdlclkp``) sit beside the clock pin and gate the
+queue entries, the write path, the formatter's data side, the read path and the
+host return. A gate at the root sees the clock about 3 ns before the leaves
+that launch its enable, so every enable comes straight from a register that is
+decided one cycle ahead. Idle means refresh only with the lane clocks stopped,
+and then every gate is closed.
+
+The lane domains are cleared asynchronously by lane resets from the core, which
+are released at the end of the start-up count, while the lane clocks are
+stopped. No synchronizer sits on that release, because a lane clock that starts
+with data on its first edge would lose that word in a synchronizer.
+
+Floorplan
+---------
+
+The outline is about 3:2 with the long side south. The macros stand in three
+columns, one for each byte lane, with the return buffer (R0) above and the
+write buffer (MX) below, so that the return buffer's read port faces the
+decoders in the host band and the write buffer's read port faces the PHY band.
+Both write ports face the inner channel. The request queue, scheduler, APB
+registers and formatter sit on the west side, over the command pins.
