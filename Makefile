@@ -36,6 +36,7 @@ model:
 # Code checks
 .PHONY: check-codes
 check-codes:
+	mkdir -p $(DMC_BUILD)
 	@echo "check-codes: SEC-DED code of the package"
 	$(PYTHON) tests/check_ecc_code.py
 	@echo "check-codes: a package with a rank fault must fail"
