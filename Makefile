@@ -82,6 +82,9 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) $(FLOW_KEEP) finish > $(FLOW_WORK)/route.log 2>&1 || { tail -30 $(FLOW_WORK)/route.log; exit 1; }
 
 # Placed design against the floorplan and scan targets
+CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(DMC_HOME)/$(SRAM_LEF)
+
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def PLACED_DEF=$(FLOW_RESULTS)/3_place.def \
