@@ -125,7 +125,7 @@ module dmc_regs_apb
         ADDR_TIMING0: begin
           timing_q.t_rcd <= 4'(at_least(12'(apb_pwdata[3:0]), 12'd1));
           timing_q.t_rp  <= 4'(at_least(12'(apb_pwdata[11:8]), 12'd1));
-          timing_q.t_ras <= 5'(at_least(12'(apb_pwdata[20:16]), 12'd1));
+          timing_q.t_ras <= 5'(at_least(12'(apb_pwdata[20:16]), 12'd2));
           timing_q.t_rc  <= 5'(at_least(12'(apb_pwdata[28:24]), 12'd1));
         end
         ADDR_TIMING1: begin
