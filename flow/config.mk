@@ -6,7 +6,7 @@ DMC_BUILD ?= $(DMC_HOME)/build
 
 export PLATFORM = sky130hd
 export DESIGN_NAME = dmc
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 
 # Tool locations and the synthesized netlist
 -include $(DMC_HOME)/tools/flow_tools.mk
@@ -17,7 +17,7 @@ export SDC_FILE ?= $(DMC_HOME)/constraints/dmc.sdc
 # The views are run-time copies of the kit's, with antenna gate areas added to
 # the LEF and the 0.04 ns pin slew limit taken out of the Liberty.
 export SRAM_MASTER = sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_VIEW_DIR ?= $(DMC_BUILD)/views
+SRAM_VIEW_DIR ?= $(DMC_BUILD)/synth/views
 SRAM_LEF ?= $(SRAM_VIEW_DIR)/$(SRAM_MASTER).lef
 SRAM_LIB ?= $(SRAM_VIEW_DIR)/$(SRAM_MASTER).lib
 export ADDITIONAL_LEFS = $(SRAM_LEF)
@@ -45,17 +45,43 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-# Routability-driven placement reads the layer adjustments and then
-# inflated cells by half on this kind of block, so it stays off.
+# The placer swells cells where its own estimate of the routes is crowded,
+# with or without routability-driven placement. It sees the stock layer
+# derating, so it aims at 80% of that capacity to leave room for the heavier
+# derating of global routing.
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # Clock tree
+# A slew aim of 0.2 ns at the slow corner keeps the registers' clock pins
+# under 150 ps at the typical one, and a skew bound of 0.4 ns leaves room
+# within the 0.6 ns limit for routing. With both corners loaded the tree
+# builder keeps to plain buffers unless given the clock buffers and
+# inverters, which took 0.3 ns off the core clock's insertion delay.
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+CLOCK_CELLS = $(foreach kind,clkbuf clkinv,$(foreach size,1 2 4 8 16,sky130_fd_sc_hd__$(kind)_$(size)))
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -max_slew 0.2 \
+  -buf_list "$(CLOCK_CELLS)"
+
+# Timing repair after the tree
+# The constraints are read again once the tree is built, so the flow's own
+# repair of the tree step is skipped in favour of the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export DMC_TIMING_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.15
 
 # Global routing
+# The flow's own antenna repair is replaced by the hook's, which keeps a
+# margin on the ratio.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# Fill
+export USE_FILL = 1

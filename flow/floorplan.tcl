@@ -161,7 +161,10 @@ foreach lane $lanes {
 }
 set block_width [expr {3 * $macro_width + 2 * $column_gap}]
 set write_rows [expr {int(ceil($write_area / ($block_width * $::env(PLACE_DENSITY)) / $row_height))}]
-set inner_min [expr {2 * $column_gap + $write_rows * $row_height}]
+# The write path's own logic joins its registers in the channel. At 127 um
+# the channel overflowed global routing along its length, at 175 um it did not.
+set channel_logic 45.0
+set inner_min [expr {2 * $column_gap + $write_rows * $row_height + $channel_logic}]
 set row_pitch [snap_up [expr {$macro_height + $inner_min}] $top_edge_grid]
 set inner_channel [expr {$row_pitch - $macro_height}]
 set block_height [expr {$row_pitch + $macro_height}]
@@ -216,6 +219,13 @@ foreach lane $lanes {
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
   }
 }
+
+# Keep a strip west of the columns free of cells, so that wires from the
+# west side can turn into the inner channel and run along the block. Without
+# it global routing overflowed at the channel's west mouth.
+set west_strip 40.0
+create_blockage -region [list [expr {$block_x0 - $halo_x - $west_strip}] $block_y0 \
+  [expr {$block_x0 - $halo_x}] $block_y1] -soft
 
 # Place north ports: requests west, write data and read data over the columns
 set die [$block getDieArea]

@@ -23,13 +23,16 @@ proc cell_area {cells} {
 }
 
 # Fence cells into a box of the given width, grown away from an edge
-proc fence {block name cells x0 x1 edge_y direction} {
+proc fence {block name cells x0 x1 edge_y direction {density {}}} {
+  if {$density eq {}} {
+    set density $::env(PLACE_DENSITY)
+  }
   if {$cells eq {}} {
     utl::error FLW 921 "Region $name has no cells."
   }
   set site [[lindex [$block getRows] 0] getSite]
   set row_height [ord::dbu_to_microns [$site getHeight]]
-  set height [expr {[cell_area $cells] / ($x1 - $x0) / $::env(PLACE_DENSITY)}]
+  set height [expr {[cell_area $cells] / ($x1 - $x0) / $density}]
   set height [expr {max(2, ceil($height / $row_height)) * $row_height}]
   if {$direction eq "up"} {
     set y0 $edge_y
@@ -68,6 +71,10 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # Hold each lane's elastic buffer at its read pins on the south edge
+# Each buffer's 256 data bits leave its fence for the lane alignment under lane
+# 1, and at the placement density global routing overflowed at the fence's
+# edges. Fences sized at 25% are taller, with room for those wires.
+set lane_density 0.25
 foreach lane {0 1 2} {
   set ports {}
   foreach bterm [$block getBTerms] {
@@ -77,7 +84,7 @@ foreach lane {0 1 2} {
   }
   lassign [pin_span $ports] x0 x1
   fence $block lane$lane [cells_matching $block [list "u_lane${lane}.*" "u_lane${lane}/*"]] \
-    $x0 $x1 $core_y0 up
+    $x0 $x1 $core_y0 up $lane_density
 }
 
 # Hold each SRAM's read-capture register, the flops that its read data
