@@ -16,7 +16,7 @@ include mk/views.mk
 .PHONY: help
 help:
 	@echo "make ci           the checks that run on every landing"
-	@echo "make bench        lock, design, bench and mutants through sign-off"
+	@echo "make bench        lock, design, bench, coverage and mutants through sign-off"
 	@echo "make check-codes  SEC-DED and CRC-8 checks, with their bad inputs"
 	@echo "make synth        synthesis"
 	@echo "make place        flow through global placement, with scan stitched"
@@ -54,10 +54,10 @@ check-codes:
 # Function through sign-off
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS) --only lock,design,bench,mutants --out $(DMC_BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(DMC_BUILD)/signoff/bench
 
 # Layout flow
-FLOW_WORK ?= $(DMC_BUILD)/flow/work
+FLOW_WORK ?= $(DMC_BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/dmc/base
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(DMC_HOME)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -75,11 +75,16 @@ $(FLOW_RESULTS)/3_place.odb: $(SYNTH_NETLIST) $(SRAM_LEF) $(SRAM_LIB) $(wildcard
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/3_place.odb
 
-route: $(FLOW_RESULTS)/6_final.def
+route: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb
 	@echo "route: flow through routing, fill and GDS in $(FLOW_WORK)"
 	$(FLOW_MAKE) $(FLOW_KEEP) finish > $(FLOW_WORK)/route.log 2>&1 || { tail -30 $(FLOW_WORK)/route.log; exit 1; }
+
+# Pin shapes on the datatype that the DRC deck reads
+PYTHON_EXE ?= /opt/eda/bin/python
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON_EXE) flow/gds_pins.py $(FLOW_RESULTS)/6_1_merged.gds $@
 
 # Placed design against the floorplan and scan targets
 CHECK_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -108,4 +113,8 @@ ci: check-codes bench synth place check-floorplan early eqcheck-placed
 # Whole sign-off
 .PHONY: signoff
 signoff: route
-	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS)
+	rm -f $(DMC_BUILD)/signoff.failed
+	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
+	  || touch $(DMC_BUILD)/signoff.failed
+	$(MAKE) checks CHECKS_DEF=$(FLOW_RESULTS)/6_final.def || touch $(DMC_BUILD)/signoff.failed
+	test ! -e $(DMC_BUILD)/signoff.failed
