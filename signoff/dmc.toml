@@ -109,4 +109,20 @@ reason = "in scan mode the reset synchronizers are bypassed and the tester holds
 # follow from the frozen floorplan and are not given yet, so the grid is fed
 # over all of its met5 pins.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+# inputs that the design does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers sit at word addresses, and the specification ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31 to 29, and reserved bits ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer starts on the first cycle of apb_psel, whatever the phase, so that a setup phase during the release of rst_apb_n is not lost; the next cycle is the access phase by the APB protocol, so apb_penable carries nothing that the registers need"
