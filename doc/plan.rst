@@ -184,7 +184,9 @@ Each clock port passes a ``dmc_clock_mux`` that selects ``scan_clk`` in scan
 mode. The core clock pin is at the middle of the north edge. Its insertion
 budget at the slow corner is the mux (0.5 ns), the gate (0.55 ns), a trunk of
 at most 2.6 mm through the macro channels (1.6 ns) and one leaf level
-(0.35 ns), about 3.0 ns against the limit of 3.5 ns.
+(0.35 ns), about 3.0 ns against the limit of 3.5 ns. The clock-tree trial
+gave 3.13 to 3.24 ns with a slew aim of 0.2 ns, so the budget is about
+3.2 ns in practice, still within the limit.
 
 The five core clock gates (``sdlclkp``) sit beside the clock pin and gate the
 queue entries, the write path, the formatter's data side, the read path and the
@@ -207,3 +209,63 @@ write buffer (MX) below, so that the return buffer's read port faces the
 decoders in the host band and the write buffer's read port faces the PHY band.
 Both write ports face the inner channel. The request queue, scheduler, APB
 registers and formatter sit on the west side, over the command pins.
+
+The die is set by the flow from the synthesized area at 45% utilization
+(cells and macros over the core) and an aspect ratio of 2:3, with a 10 um
+margin. The trial netlist of 34,994 cells gave a die of 2247.5 by 1505.1 um,
+and 46.7% at the floorplan once the scan flops were swapped in. The floorplan
+script derives every other size from the macro, the rows and the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Halo round each SRAM
+     - four rows (10.88 um)
+     - pin escapes on every SRAM edge
+   * - Gap between columns and east of the last
+     - 60 um
+     - read-address pins sit on the east edge of each SRAM
+   * - Inner channel
+     - 175.2 um
+     - two column gaps, the write registers at the placement density and
+       45 um for the write path's own logic; 127 um overflowed global
+       routing along the channel
+   * - Soft strip west of the SRAM block
+     - 40 um
+     - kept the mouth of the inner channel clear
+   * - Lane fences
+     - 25% density, at each lane's pins
+     - fences at 35% overflowed at their edges
+   * - SRAM top edges
+     - 0.8 um above a multiple of 6.9 um
+     - the kit's SRAM pins route on that grid
+
+Each lane's elastic buffer is fenced at its pins on the south edge, each SRAM's
+read-capture register is fenced beside its read pins, and the five clock gates
+and the core clock mux are fenced beside the core clock pin at the middle of
+the north edge. Pins follow the edges of the port table, with the PHY command
+group in the west part of the south edge and byte lanes 0, 1 and 2 after it,
+each under its own column.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 stripes every 30 tracks and met5 straps every 8
+met5 tracks (27.2 um), which are the block's supply pins and can be overlaid by
+the SoC's straps at the same pitch. A macro grid joins met5 to each SRAM's met4
+supply ring.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan twin after the floorplan, and nine
+chains are stitched by location after global placement: chains 0 to 4 in the
+core domain (about 1,340 flops each), chains 5 to 7 in the lane domains (273
+each) and chain 8 in the APB domain (160). Each chain runs as a snake that
+starts and ends on the east side by its pins. A synchronizer's first stage
+always stands directly ahead of its second stage, so no chain ends on it.
+``scan_en`` reaches every scan enable through a buffer tree of at most 20
+loads a net.
