@@ -59,7 +59,8 @@ bench:
 # Layout flow
 FLOW_WORK ?= $(DMC_BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/dmc/base
-FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+FLOW_LYT = $(DMC_BUILD)/flow_tech/sky130hd.lyt
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) KLAYOUT_TECH_FILE=$(FLOW_LYT) \
   DESIGN_CONFIG=$(DMC_HOME)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(DMC_HOME)/$(SYNTH_NETLIST) SRAM_LEF=$(DMC_HOME)/$(SRAM_LEF) SRAM_LIB=$(DMC_HOME)/$(SRAM_LIB) \
   NUM_CORES=$(THREADS)
@@ -77,7 +78,10 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/3_place.odb
 
 route: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_LYT): flow/fill_layers.sh
+	bash flow/fill_layers.sh $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_LYT)
 	@echo "route: flow through routing, fill and GDS in $(FLOW_WORK)"
 	$(FLOW_MAKE) $(FLOW_KEEP) finish > $(FLOW_WORK)/route.log 2>&1 || { tail -30 $(FLOW_WORK)/route.log; exit 1; }
 
