@@ -69,7 +69,7 @@ FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 .PHONY: place route
 place: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 
-$(FLOW_RESULTS)/3_place.odb: $(SYNTH_NETLIST) $(SRAM_LEF) $(SRAM_LIB) $(wildcard flow/*.tcl) flow/config.mk constraints/dmc.sdc
+$(FLOW_RESULTS)/3_place.odb: $(SYNTH_NETLIST) $(SRAM_LEF) $(SRAM_LIB) $(FLOW_LYT) $(wildcard flow/*.tcl) flow/config.mk constraints/dmc.sdc
 	@echo "place: flow through placement in $(FLOW_WORK)"
 	mkdir -p $(FLOW_WORK)
 	$(FLOW_MAKE) place > $(FLOW_WORK)/place.log 2>&1 || { tail -30 $(FLOW_WORK)/place.log; exit 1; }
