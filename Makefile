@@ -120,5 +120,5 @@ signoff: route
 	rm -f $(DMC_BUILD)/signoff.failed
 	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
 	  || touch $(DMC_BUILD)/signoff.failed
-	$(MAKE) checks CHECKS_DEF=$(FLOW_RESULTS)/6_final.def || touch $(DMC_BUILD)/signoff.failed
+	$(MAKE) -k checks CHECKS_DEF=$(FLOW_RESULTS)/6_final.def || touch $(DMC_BUILD)/signoff.failed
 	test ! -e $(DMC_BUILD)/signoff.failed
