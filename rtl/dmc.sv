@@ -150,11 +150,13 @@ module dmc #(
   logic cg_en_format;
   logic cg_en_read;
   logic cg_en_host;
+  logic cg_en_sched;
   logic clk_queue;
   logic clk_write;
   logic clk_format;
   logic clk_read;
   logic clk_host;
+  logic clk_sched;
 
   dmc_clock_gate u_cg_queue (
     .clk         (clk_core),
@@ -191,6 +193,13 @@ module dmc #(
     .gclk        (clk_host)
   );
 
+  dmc_clock_gate u_cg_sched (
+    .clk         (clk_core),
+    .enable      (cg_en_sched),
+    .test_enable (scan_en),
+    .gclk        (clk_sched)
+  );
+
   // connect the registers
   timing_t     timing;
   logic        init_done;
@@ -218,11 +227,13 @@ module dmc #(
   logic        lane_ovf;
   logic        wlast_mismatch;
   logic        cke_state;
+  logic        regs_cg_request;
 
   dmc_apb_regs u_apb_regs (
     .apb_clk         (clk_apb),
     .apb_rst_n       (apb_rst_n),
     .core_clk        (clk_core),
+    .core_clk_gated  (clk_sched),
     .core_rst_n      (rst_n),
     .rst_core_n_raw  (rst_core_n),
     .rst_apb_n_raw   (rst_apb_n),
@@ -261,7 +272,8 @@ module dmc #(
     .fault_row_arm   (fault_row_arm),
     .fault_col_arm   (fault_col_arm),
     .fault_data_bit  (fault_data_bit),
-    .fault_addr_bit  (fault_addr_bit)
+    .fault_addr_bit  (fault_addr_bit),
+    .cg_request      (regs_cg_request)
   );
 
   // queue and schedule requests
@@ -269,11 +281,13 @@ module dmc #(
   logic [4:0]  wb_next_slot;
   logic        wb_filled;
   logic [4:0]  wb_filled_slot;
+  logic        wb_alloc_next;
   logic        wb_alloc;
   logic [21:0] wb_alloc_block;
   logic        rb_slot_free;
   sched_cmd_t  cmd;
   logic        act_next;
+  logic        queue_busy;
 
   logic [7:0]                              bank_open;
   logic [7:0][13:0]                        bank_row;
@@ -312,6 +326,7 @@ module dmc #(
     .wb_next_slot   (wb_next_slot),
     .wb_filled      (wb_filled),
     .wb_filled_slot (wb_filled_slot),
+    .wb_alloc_next  (wb_alloc_next),
     .wb_alloc       (wb_alloc),
     .wb_alloc_block (wb_alloc_block),
     .crc_fail       (crc_fail),
@@ -324,6 +339,7 @@ module dmc #(
     .row_event_row    (row_event_row),
     .entry_active     (entry_active),
     .entry_free       (entry_free),
+    .queue_busy       (queue_busy),
     .entry_ready      (entry_ready),
     .entry_write      (entry_write),
     .entry_row_hit    (entry_row_hit),
@@ -342,7 +358,8 @@ module dmc #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_scheduler (
     .clk            (clk_core),
-    .clk_gated      (clk_format),
+    .clk_gated      (clk_sched),
+    .clk_row        (clk_format),
     .rst_n          (rst_n),
     .timing         (timing),
     .started        (started),
@@ -355,6 +372,7 @@ module dmc #(
     .rb_slot_free     (rb_slot_free),
     .cmd              (cmd),
     .act_next         (act_next),
+    .queue_busy       (queue_busy),
     .entry_ready      (entry_ready),
     .entry_write      (entry_write),
     .entry_row_hit    (entry_row_hit),
@@ -373,15 +391,19 @@ module dmc #(
     .row_event_open   (row_event_open),
     .row_event_row    (row_event_row),
     .entry_active     (entry_active),
-    .entry_free       (entry_free)
+    .entry_free       (entry_free),
+    .cg_request       (regs_cg_request),
+    .cg_en            (cg_en_sched)
   );
 
   // drive the command pins
+  logic        rd_issue_next;
   logic        rd_issue_valid;
   logic [21:0] rd_issue_block;
   logic [1:0]  rd_issue_burst;
   logic [7:0]  rd_issue_id;
   logic        rd_issue_first;
+  logic        wr_issue_next;
   logic        wr_issue_valid;
   logic [4:0]  wr_issue_slot;
   logic [1:0]  wr_issue_burst;
@@ -390,6 +412,7 @@ module dmc #(
   dmc_formatter u_formatter (
     .clk            (clk_core),
     .clk_gated      (clk_format),
+    .clk_command    (clk_sched),
     .rst_n          (rst_n),
     .cmd            (cmd),
     .act_next       (act_next),
@@ -410,11 +433,13 @@ module dmc #(
     .fault_col_done (fault_col_done),
     .recheck_fail   (recheck_fail),
     .cke_state      (cke_state),
+    .rd_issue_next  (rd_issue_next),
     .rd_issue_valid (rd_issue_valid),
     .rd_issue_block (rd_issue_block),
     .rd_issue_burst (rd_issue_burst),
     .rd_issue_id    (rd_issue_id),
     .rd_issue_first (rd_issue_first),
+    .wr_issue_next  (wr_issue_next),
     .wr_issue_valid (wr_issue_valid),
     .wr_issue_slot  (wr_issue_slot),
     .wr_issue_burst (wr_issue_burst),
@@ -431,12 +456,14 @@ module dmc #(
     .host_wr_ready   (host_wr_ready),
     .host_wr_data    (host_wr_data),
     .host_wr_last    (host_wr_last),
+    .wb_alloc_next   (wb_alloc_next),
     .wb_alloc        (wb_alloc),
     .wb_alloc_block  (wb_alloc_block),
     .wb_room         (wb_room),
     .wb_next_slot    (wb_next_slot),
     .wb_filled       (wb_filled),
     .wb_filled_slot  (wb_filled_slot),
+    .wr_issue_next   (wr_issue_next),
     .wr_issue_valid  (wr_issue_valid),
     .wr_issue_slot   (wr_issue_slot),
     .wr_issue_burst  (wr_issue_burst),
@@ -524,6 +551,7 @@ module dmc #(
     .rd_ptr_gray0     (rd_ptr_gray0),
     .rd_ptr_gray1     (rd_ptr_gray1),
     .rd_ptr_gray2     (rd_ptr_gray2),
+    .rd_issue_next    (rd_issue_next),
     .rd_issue         (rd_issue_valid),
     .rd_issue_block   (rd_issue_block),
     .rd_issue_burst   (rd_issue_burst),

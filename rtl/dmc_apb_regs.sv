@@ -6,6 +6,7 @@ module dmc_apb_regs
   input  logic        apb_clk,
   input  logic        apb_rst_n,
   input  logic        core_clk,
+  input  logic        core_clk_gated,
   input  logic        core_rst_n,
   input  logic        rst_core_n_raw,
   input  logic        rst_apb_n_raw,
@@ -47,7 +48,8 @@ module dmc_apb_regs
   output logic        fault_row_arm,
   output logic        fault_col_arm,
   output logic [4:0]  fault_data_bit,
-  output logic [3:0]  fault_addr_bit
+  output logic [3:0]  fault_addr_bit,
+  output logic        cg_request
 );
 
   // bring the core reset to the APB side
@@ -120,6 +122,7 @@ module dmc_apb_regs
 
   dmc_regs_core u_core_end (
     .core_clk        (core_clk),
+    .core_clk_gated  (core_clk_gated),
     .core_rst_n      (core_rst_n),
     .handshake_rst_n (handshake_rst_core_n),
     .req             (req),
@@ -156,7 +159,8 @@ module dmc_apb_regs
     .fault_row_arm   (fault_row_arm),
     .fault_col_arm   (fault_col_arm),
     .fault_data_bit  (fault_data_bit),
-    .fault_addr_bit  (fault_addr_bit)
+    .fault_addr_bit  (fault_addr_bit),
+    .cg_request      (cg_request)
   );
 
 endmodule

@@ -1,7 +1,7 @@
 // DRAM bank state
 module dmc_bank (
   input  logic        clk,
-  input  logic        clk_gated,
+  input  logic        clk_row,
   input  logic        rst_n,
 
   // same-bank bounds
@@ -27,7 +27,8 @@ module dmc_bank (
   output logic        can_activate,
   output logic        can_precharge,
   output logic        can_access,
-  output logic        row_event
+  output logic        row_event,
+  output logic        busy
 );
 
   logic        open_q;
@@ -35,6 +36,7 @@ module dmc_bank (
   logic [13:0] row_q;
   logic        row_event_q;
   logic [2:0]  unused_next;
+  logic [2:0]  timer_busy;
 
   // Track the open row
   assign open_d = activate || (open_q && !precharge);
@@ -51,7 +53,7 @@ module dmc_bank (
 
   // Record the row a cycle after the ACT, from the registered command, so that the gate of the row
   // records can open a cycle ahead. In that cycle the row is passed on from the command.
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge clk_row) begin
     if (row_event_q && open_q) begin
       row_q <= activate_row_q;
     end
@@ -68,7 +70,8 @@ module dmc_bank (
     .bound      ({{1'b0, t_rp}, t_rc}),
     .allow      (!open_d),
     .ready      (can_activate),
-    .ready_next (unused_next[0])
+    .ready_next (unused_next[0]),
+    .busy       (timer_busy[0])
   );
 
   // Time PRE after ACT, RD and WR
@@ -82,7 +85,8 @@ module dmc_bank (
     .bound      ({{1'b0, t_wr}, {1'b0, t_rtp}, t_ras}),
     .allow      (open_d),
     .ready      (can_precharge),
-    .ready_next (unused_next[1])
+    .ready_next (unused_next[1]),
+    .busy       (timer_busy[1])
   );
 
   // Time RD and WR after ACT
@@ -96,11 +100,13 @@ module dmc_bank (
     .bound      (t_rcd),
     .allow      (open_d),
     .ready      (can_access),
-    .ready_next (unused_next[2])
+    .ready_next (unused_next[2]),
+    .busy       (timer_busy[2])
   );
 
   assign open      = open_q;
   assign row       = row_event_q ? activate_row_q : row_q;
   assign row_event = row_event_q;
+  assign busy      = |timer_busy;
 
 endmodule

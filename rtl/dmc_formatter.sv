@@ -4,6 +4,7 @@ module dmc_formatter
 (
   input  logic             clk,
   input  logic             clk_gated,
+  input  logic             clk_command,
   input  logic             rst_n,
 
   input  sched_cmd_t       cmd,
@@ -28,12 +29,14 @@ module dmc_formatter
   output logic             recheck_fail,
   output logic             cke_state,
 
+  output logic             rd_issue_next,
   output logic             rd_issue_valid,
   output logic [21:0]      rd_issue_block,
   output logic [1:0]       rd_issue_burst,
   output logic [7:0]       rd_issue_id,
   output logic             rd_issue_first,
 
+  output logic             wr_issue_next,
   output logic             wr_issue_valid,
   output logic [4:0]       wr_issue_slot,
   output logic [1:0]       wr_issue_burst,
@@ -203,8 +206,10 @@ module dmc_formatter
 
   assign cke_state = cke_q;
 
-  // report RD and WR issue
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Report RD and WR issue. These registers and the request's CRC and ID below follow cmd alone, so
+  // they run on the scheduler's clock, which is open for every change of cmd and for the cycle after
+  // each command.
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       rd_issue_valid <= 1'b0;
       rd_issue_block <= 22'd0;
@@ -228,11 +233,14 @@ module dmc_formatter
     end
   end
 
+  assign rd_issue_next = is_rd;
+  assign wr_issue_next = is_wr;
+
   // keep the request CRC and ID
   logic [7:0] pin_crc_q;
   logic [7:0] pin_id_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_command) begin
     pin_crc_q <= cmd.crc;
     pin_id_q  <= cmd.id;
   end

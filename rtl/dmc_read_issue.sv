@@ -4,7 +4,8 @@ module dmc_read_issue (
   input  logic        clk_gated,
   input  logic        rst_n,
 
-  // RD on the pins
+  // RD on the pins, and one in the next cycle
+  input  logic        rd_issue_next,
   input  logic        rd_issue,
   input  logic [21:0] rd_issue_block,
   input  logic [1:0]  rd_issue_burst,
@@ -61,7 +62,7 @@ module dmc_read_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (rd_issue) begin
       issue_block_q <= rd_issue_block;
       issue_id_q    <= rd_issue_id;
@@ -145,7 +146,7 @@ module dmc_read_issue (
     rb_wr_addr <= {fifo_slot_q[fifo_head_q], fifo_burst_q[fifo_head_q], half_q};
   end
 
-  // keep the gate open while a burst is owed or a word is being written
-  assign busy_next = rd_issue || fifo_count_next != 5'd0 || rb_wr_en_next;
+  // keep the gate open while a burst is coming or owed or a word is being written
+  assign busy_next = rd_issue_next || rd_issue || fifo_count_next != 5'd0 || rb_wr_en_next;
 
 endmodule

@@ -21,6 +21,7 @@ module dmc_read_path (
   output logic [3:0]       rd_ptr_gray2,
 
   // RD on the pins
+  input  logic             rd_issue_next,
   input  logic             rd_issue,
   input  logic [21:0]      rd_issue_block,
   input  logic [1:0]       rd_issue_burst,
@@ -95,6 +96,7 @@ module dmc_read_path (
     .clk            (clk),
     .clk_gated      (clk_gated_read),
     .rst_n          (rst_n),
+    .rd_issue_next  (rd_issue_next),
     .rd_issue       (rd_issue),
     .rd_issue_block (rd_issue_block),
     .rd_issue_burst (rd_issue_burst),

@@ -12,7 +12,8 @@ module dmc_refresh (
   output logic        due,
   output logic        due_next,
   output logic        prea_owed,
-  output logic        prea_owed_next
+  output logic        prea_owed_next,
+  output logic        due_soon
 );
 
   logic [11:0] count_q;
@@ -73,5 +74,6 @@ module dmc_refresh (
   assign due_next       = owed_d != 2'd0;
   assign prea_owed      = prea_owed_q;
   assign prea_owed_next = prea_owed_d;
+  assign due_soon       = due_q || tick;
 
 endmodule

@@ -4,6 +4,7 @@ module dmc_regs_core
   import dmc_regs_pkg::*;
 (
   input  logic        core_clk,
+  input  logic        core_clk_gated,
   input  logic        core_rst_n,
   input  logic        handshake_rst_n,
 
@@ -43,11 +44,13 @@ module dmc_regs_core
   output logic        fault_row_arm,
   output logic        fault_col_arm,
   output logic [4:0]  fault_data_bit,
-  output logic [3:0]  fault_addr_bit
+  output logic [3:0]  fault_addr_bit,
+  output logic        cg_request
 );
 
   // synchronize the request
   logic req_seen;
+  logic req_seen_q;
 
   dmc_sync u_req_sync (
     .clk   (core_clk),
@@ -55,6 +58,16 @@ module dmc_regs_core
     .d     (req),
     .q     (req_seen)
   );
+
+  // The access waits a cycle after the request is seen, so that the gated clock of the registers it
+  // writes is open by then.
+  always_ff @(posedge core_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      req_seen_q <= 1'b0;
+    end else begin
+      req_seen_q <= req_seen;
+    end
+  end
 
   // hold the core registers
   logic [5:0]  irq_status_q;
@@ -92,7 +105,7 @@ module dmc_regs_core
   logic        command_write;
   logic        command_op_valid;
 
-  assign access           = (state_q == CORE_IDLE) && req_seen;
+  assign access           = (state_q == CORE_IDLE) && req_seen_q;
   assign command_write    = held_write && (held_sel == SEL_CMD);
   assign command_op_valid = (held_wdata[2:0] >= 3'd1) && (held_wdata[2:0] <= 3'd5);
   assign write_strobe     = access && held_write && !(command_write && init_done);
@@ -101,14 +114,12 @@ module dmc_regs_core
     if (!handshake_rst_n) begin
       state_q        <= CORE_IDLE;
       ack            <= 1'b0;
-      ack_rdata      <= 32'd0;
       ack_error      <= 1'b0;
       init_cmd_valid <= 1'b0;
     end else begin
       unique case (state_q)
         CORE_IDLE: begin
-          if (req_seen) begin
-            ack_rdata <= held_write ? 32'd0 : core_rdata;
+          if (access) begin
             ack_error <= command_write && init_done;
             if (command_write && !init_done && command_op_valid) begin
               state_q        <= CORE_COMMAND;
@@ -136,8 +147,16 @@ module dmc_regs_core
     end
   end
 
+  always_ff @(posedge core_clk_gated or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      ack_rdata <= 32'd0;
+    end else if (access) begin
+      ack_rdata <= held_write ? 32'd0 : core_rdata;
+    end
+  end
+
   // take the command fields
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk_gated or negedge core_rst_n) begin
     if (!core_rst_n) begin
       init_cmd_op   <= 3'd0;
       init_cmd_bank <= 3'd0;
@@ -159,12 +178,18 @@ module dmc_regs_core
   assign clear      = write_ctrl && held_wdata[1];
 
   // load the timing copy
+  always_ff @(posedge core_clk_gated or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      timing <= TIMING_DEFAULT;
+    end else if (load) begin
+      timing <= timing_bus;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      timing    <= TIMING_DEFAULT;
       init_done <= 1'b0;
     end else if (load) begin
-      timing    <= timing_bus;
       init_done <= 1'b1;
     end
   end
@@ -194,20 +219,30 @@ module dmc_regs_core
   assign irq_status = irq_status_q;
 
   // count error events
+  // Each event is counted a cycle late, so that the gated clock of the counters opens on the event.
   logic [4:0] count_event;
+  logic [4:0] count_event_q;
   logic [4:0] count_clear;
 
   assign count_event = {lane_ovf, ecc_uncorr_word, ecc_corr_word, recheck_fail, crc_fail};
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      count_event_q <= 5'd0;
+    end else begin
+      count_event_q <= count_event;
+    end
+  end
+
   for (genvar counter = 0; counter < 5; counter++) begin : g_counter
     assign count_clear[counter] = clear || (write_strobe && (held_sel == core_sel_t'(4'(SEL_CNT_CRC) + 4'(counter))));
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge core_clk_gated or negedge core_rst_n) begin
       if (!core_rst_n) begin
         count_q[counter] <= 16'd0;
       end else if (count_clear[counter]) begin
         count_q[counter] <= 16'd0;
-      end else if (count_event[counter] && (count_q[counter] != 16'hFFFF)) begin
+      end else if (count_event_q[counter] && (count_q[counter] != 16'hFFFF)) begin
         count_q[counter] <= count_q[counter] + 16'd1;
       end
     end
@@ -220,16 +255,20 @@ module dmc_regs_core
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      fault_arm_q    <= 4'd0;
-      fault_data_bit <= 5'd0;
-      fault_addr_bit <= 4'd0;
+      fault_arm_q <= 4'd0;
     end else begin
-      if (write_fault) begin
-        fault_data_bit <= held_wdata[12:8];
-        fault_addr_bit <= held_wdata[19:16];
-      end
       fault_arm_q <= (write_fault ? held_wdata[3:0] : fault_arm_q)
                    & ~{fault_col_done, fault_row_done, fault_data_done, fault_data_done};
+    end
+  end
+
+  always_ff @(posedge core_clk_gated or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fault_data_bit <= 5'd0;
+      fault_addr_bit <= 4'd0;
+    end else if (write_fault) begin
+      fault_data_bit <= held_wdata[12:8];
+      fault_addr_bit <= held_wdata[19:16];
     end
   end
 
@@ -237,6 +276,9 @@ module dmc_regs_core
   assign fault_data2_arm = fault_arm_q[1];
   assign fault_row_arm   = fault_arm_q[2];
   assign fault_col_arm   = fault_arm_q[3];
+
+  // Ask for the gated clock a cycle ahead of each access and each counted event
+  assign cg_request = req_seen || (|count_event);
 
   // count start-up, release lanes
   logic [5:0] startup_count_q;

@@ -20,6 +20,7 @@ module dmc_req_queue #(
   input  logic [4:0]                              wb_next_slot,
   input  logic                                    wb_filled,
   input  logic [4:0]                              wb_filled_slot,
+  output logic                                    wb_alloc_next,
   output logic                                    wb_alloc,
   output logic [21:0]                             wb_alloc_block,
 
@@ -40,6 +41,7 @@ module dmc_req_queue #(
   input  logic [QUEUE_DEPTH-1:0]                  entry_free,
 
   // entries to the scheduler
+  output logic                                    queue_busy,
   output logic [QUEUE_DEPTH-1:0]                  entry_ready,
   output logic [QUEUE_DEPTH-1:0]                  entry_write,
   output logic [QUEUE_DEPTH-1:0]                  entry_row_hit,
@@ -162,6 +164,7 @@ module dmc_req_queue #(
     end
   end
 
+  assign wb_alloc_next  = accept && host_req_write;
   assign wb_alloc       = alloc && in_write_q;
   assign wb_alloc_block = in_addr_q;
 
@@ -360,6 +363,7 @@ module dmc_req_queue #(
   assign crc_fail         = fail_q;
   assign crc_fatal        = fatal_q;
   assign cg_en            = cg_en_q;
+  assign queue_busy       = in_valid_q || (|valid_q);
   assign entry_ready      = ready_entry_q;
   assign entry_write      = write_q;
   assign entry_row_hit    = row_hit_q;

@@ -9,7 +9,8 @@ module dmc_sched_wait #(
   input  logic [SOURCES-1:0][WIDTH-1:0] bound,
   input  logic                          allow,
   output logic                          ready,
-  output logic                          ready_next
+  output logic                          ready_next,
+  output logic                          busy
 );
 
   logic [WIDTH-1:0]              remaining_q;
@@ -61,5 +62,6 @@ module dmc_sched_wait #(
 
   assign ready      = ready_q;
   assign ready_next = ready_d;
+  assign busy       = remaining_q != '0;
 
 endmodule

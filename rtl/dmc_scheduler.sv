@@ -6,6 +6,7 @@ module dmc_scheduler
 ) (
   input  logic                                    clk,
   input  logic                                    clk_gated,
+  input  logic                                    clk_row,
   input  logic                                    rst_n,
   input  timing_t                                 timing,
   input  logic                                    started,
@@ -26,6 +27,7 @@ module dmc_scheduler
   output logic                                    act_next,
 
   // queue entries
+  input  logic                                    queue_busy,
   input  logic [QUEUE_DEPTH-1:0]                  entry_ready,
   input  logic [QUEUE_DEPTH-1:0]                  entry_write,
   input  logic [QUEUE_DEPTH-1:0]                  entry_row_hit,
@@ -46,7 +48,11 @@ module dmc_scheduler
   output logic                                    row_event_open,
   output logic [13:0]                             row_event_row,
   output logic [QUEUE_DEPTH-1:0]                  entry_active,
-  output logic [QUEUE_DEPTH-1:0]                  entry_free
+  output logic [QUEUE_DEPTH-1:0]                  entry_free,
+
+  // clock gate, also asked for by the registers
+  input  logic                                    cg_request,
+  output logic                                    cg_en
 );
 
   localparam int DEPTH = QUEUE_DEPTH;
@@ -58,6 +64,8 @@ module dmc_scheduler
   logic [7:0]             bank_precharge;
   logic [7:0]             bank_read;
   logic [7:0]             bank_write;
+  logic [7:0]             bank_busy;
+  logic [3:0]             wait_busy;
 
   logic                   rrd_ok_next;
   logic                   unused_rrd_ok;
@@ -74,6 +82,7 @@ module dmc_scheduler
 
   logic                   refresh_due;
   logic                   refresh_due_next;
+  logic                   refresh_soon;
   logic                   prea_owed;
   logic                   prea_owed_next;
   logic                   refresh_go;
@@ -136,12 +145,14 @@ module dmc_scheduler
   sched_cmd_t             cmd_d;
   sched_cmd_t             cmd_q;
   logic                   init_cmd_done_q;
+  logic                   wake;
+  logic                   cg_en_q;
 
   // Keep the same-bank bounds
   for (genvar b = 0; b < 8; b++) begin : g_bank
     dmc_bank u_bank (
-      .clk            (clk),
-      .clk_gated      (clk_gated),
+      .clk            (clk_gated),
+      .clk_row        (clk_row),
       .rst_n          (rst_n),
       .t_rcd          (timing.t_rcd),
       .t_rp           (timing.t_rp),
@@ -159,7 +170,8 @@ module dmc_scheduler
       .can_activate   (can_activate[b]),
       .can_precharge  (can_precharge[b]),
       .can_access     (can_access[b]),
-      .row_event      (row_event[b])
+      .row_event      (row_event[b]),
+      .busy           (bank_busy[b])
     );
   end
 
@@ -168,52 +180,56 @@ module dmc_scheduler
     .WIDTH   (4),
     .SOURCES (1)
   ) u_rrd_wait (
-    .clk        (clk),
+    .clk        (clk_gated),
     .rst_n      (rst_n),
     .start      (issue_act),
     .bound      (timing.t_rrd),
     .allow      (1'b1),
     .ready      (unused_rrd_ok),
-    .ready_next (rrd_ok_next)
+    .ready_next (rrd_ok_next),
+    .busy       (wait_busy[0])
   );
 
   dmc_sched_wait #(
     .WIDTH   (4),
     .SOURCES (2)
   ) u_rd_wait (
-    .clk        (clk),
+    .clk        (clk_gated),
     .rst_n      (rst_n),
     .start      ({issue_wr, issue_rd}),
     .bound      ({timing.t_wtr, 4'd2}),
     .allow      (1'b1),
     .ready      (rd_ok),
-    .ready_next (rd_ok_next)
+    .ready_next (rd_ok_next),
+    .busy       (wait_busy[1])
   );
 
   dmc_sched_wait #(
     .WIDTH   (4),
     .SOURCES (2)
   ) u_wr_wait (
-    .clk        (clk),
+    .clk        (clk_gated),
     .rst_n      (rst_n),
     .start      ({issue_rd, issue_wr}),
     .bound      ({timing.t_rtw, 4'd2}),
     .allow      (1'b1),
     .ready      (wr_ok),
-    .ready_next (wr_ok_next)
+    .ready_next (wr_ok_next),
+    .busy       (wait_busy[2])
   );
 
   dmc_sched_wait #(
     .WIDTH   (8),
     .SOURCES (2)
   ) u_any_wait (
-    .clk        (clk),
+    .clk        (clk_gated),
     .rst_n      (rst_n),
     .start      ({issue_mrs, issue_ref}),
     .bound      ({{4'd0, timing.t_mrd}, timing.t_rfc}),
     .allow      (1'b1),
     .ready      (any_ok),
-    .ready_next (any_ok_next)
+    .ready_next (any_ok_next),
+    .busy       (wait_busy[3])
   );
 
   // Keep the last four ACTs for t_faw
@@ -230,7 +246,7 @@ module dmc_scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       faw_q <= '0;
     end else begin
@@ -249,7 +265,8 @@ module dmc_scheduler
     .due            (refresh_due),
     .due_next       (refresh_due_next),
     .prea_owed      (prea_owed),
-    .prea_owed_next (prea_owed_next)
+    .prea_owed_next (prea_owed_next),
+    .due_soon       (refresh_soon)
   );
 
   // Check the all-bank commands
@@ -264,7 +281,8 @@ module dmc_scheduler
 
   // Take one initialization command
   // A new command is taken only after init_cmd_valid has fallen, so the held request is issued once.
-  assign init_take = started && !init_done && init_cmd_valid && !init_busy_q;
+  // It also waits for the scheduler's clock, which opens the cycle after init_cmd_valid rises.
+  assign init_take = started && !init_done && init_cmd_valid && !init_busy_q && cg_en_q;
 
   always_comb begin
     init_op      = CMD_NONE;
@@ -420,7 +438,7 @@ module dmc_scheduler
   end
 
   // Track the request in progress
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       active_q       <= '0;
       active_any_q   <= 1'b0;
@@ -486,11 +504,28 @@ module dmc_scheduler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       cmd_q <= '0;
     end else begin
       cmd_q <= cmd_d;
+    end
+  end
+
+  // Open the clock a cycle ahead
+  // A register behind the gate changes only with a command, a running timer or a command still in
+  // cmd_q. A queue command needs an entry that was valid a cycle earlier, a refresh falls due at the
+  // earliest in the cycle after due_soon, and an initialization command waits for the open gate. The
+  // register block asks for the gate through cg_request. The gate stays open in reset, so that its
+  // registers are cleared even where the reset never falls.
+  assign wake = queue_busy || active_any_q || refresh_soon || init_cmd_valid || cmd_q.valid
+             || (|bank_busy) || (|wait_busy) || (|faw_q) || cg_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cg_en_q <= 1'b1;
+    end else begin
+      cg_en_q <= wake;
     end
   end
 
@@ -507,5 +542,6 @@ module dmc_scheduler
   assign row_event_row  = cmd_q.addr;
   assign entry_active   = active_q;
   assign entry_free     = active_q & {DEPTH{burst_last}};
+  assign cg_en          = cg_en_q;
 
 endmodule

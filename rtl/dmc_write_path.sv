@@ -9,6 +9,7 @@ module dmc_write_path (
   input  logic [63:0] host_wr_data,
   input  logic        host_wr_last,
 
+  input  logic        wb_alloc_next,
   input  logic        wb_alloc,
   input  logic [21:0] wb_alloc_block,
   output logic        wb_room,
@@ -16,6 +17,7 @@ module dmc_write_path (
   output logic        wb_filled,
   output logic [4:0]  wb_filled_slot,
 
+  input  logic        wr_issue_next,
   input  logic        wr_issue_valid,
   input  logic [4:0]  wr_issue_slot,
   input  logic [1:0]  wr_issue_burst,
@@ -50,14 +52,20 @@ module dmc_write_path (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      owed_q         <= 6'd0;
-      word_q         <= 3'd0;
       host_wr_ready  <= 1'b0;
       wlast_mismatch <= 1'b0;
     end else begin
-      owed_q         <= owed_next;
       host_wr_ready  <= ready_next;
       wlast_mismatch <= accept && (host_wr_last != word_last);
+    end
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_q <= 6'd0;
+      word_q <= 3'd0;
+    end else begin
+      owed_q <= owed_next;
       if (accept) word_q <= word_q + 3'd1;
     end
   end
@@ -75,7 +83,7 @@ module dmc_write_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (wb_alloc) begin
       alloc_slot_q  <= wb_next_slot;
       alloc_block_q <= wb_alloc_block;
@@ -92,7 +100,7 @@ module dmc_write_path (
     .WIDTH      (27),
     .DEPTH_LOG2 (5)
   ) u_arrival (
-    .clk       (clk),
+    .clk       (clk_gated),
     .clk_store (clk_gated),
     .rst_n     (rst_n),
     .push      (alloc_valid_q),
@@ -237,8 +245,8 @@ module dmc_write_path (
     .WIDTH      (8),
     .DEPTH_LOG2 (3)
   ) u_pending (
-    .clk       (clk),
-    .clk_store (clk),
+    .clk       (clk_gated),
+    .clk_store (clk_gated),
     .rst_n     (rst_n),
     .push      (wr_issue_valid && !direct_issue),
     .push_data ({wr_issue_slot, wr_issue_burst, wr_issue_last}),
@@ -266,17 +274,23 @@ module dmc_write_path (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      due_marker_q <= 11'd0;
-      read_en_q    <= 1'b0;
-      second_q     <= 1'b0;
+      read_en_q <= 1'b0;
+      second_q  <= 1'b0;
     end else begin
-      due_marker_q <= due_marker_next;
-      read_en_q    <= read_en_next;
-      second_q     <= launch;
+      read_en_q <= read_en_next;
+      second_q  <= launch;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      due_marker_q <= 11'd0;
+    end else begin
+      due_marker_q <= due_marker_next;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
     if (launch) begin
       read_addr_q    <= {launch_slot, launch_burst, 1'b0};
       second_slot_q  <= launch_slot;
@@ -368,6 +382,7 @@ module dmc_write_path (
   // track the free slots
   dmc_write_slots u_slots (
     .clk           (clk),
+    .clk_gated     (clk_gated),
     .rst_n         (rst_n),
     .alloc         (wb_alloc),
     .release_valid (release_valid),
@@ -378,11 +393,15 @@ module dmc_write_path (
 
   // Enable the clock a cycle ahead. The gate stays open in reset, so that the PHY data registers
   // behind it are cleared even where the reset never falls (a simulation from a random start).
+  // The queue and the formatter announce an allocation and a WR a cycle early, and a WR waiting in
+  // the markers keeps the gate open until its read starts. The counters, pointers, free slots and
+  // read address behind the gate change only in such cycles or with an accepted word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cg_en <= 1'b1;
     end else begin
-      cg_en <= wb_alloc || ready_next || accept || in_valid_q
+      cg_en <= wb_alloc_next || wb_alloc || ready_next || accept || in_valid_q
+            || wr_issue_next || wr_issue_valid || (|due_marker_q)
             || read_en_next || read_en_q || read_out_q || capture_valid_q;
     end
   end

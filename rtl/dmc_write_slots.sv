@@ -1,6 +1,7 @@
 // Write-buffer slot free list
 module dmc_write_slots (
   input  logic       clk,
+  input  logic       clk_gated,
   input  logic       rst_n,
   input  logic       alloc,
   input  logic       release_valid,
@@ -45,13 +46,19 @@ module dmc_write_slots (
     end
   end
 
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      free_q <= '1;
+    end else begin
+      free_q <= free_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_q       <= '1;
       wb_room      <= 1'b0;
       wb_next_slot <= 5'd0;
     end else begin
-      free_q       <= free_next;
       wb_room      <= any_free[5][0];
       wb_next_slot <= low_index[5][0];
     end
