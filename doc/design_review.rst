@@ -151,3 +151,15 @@ are the bench runs (``+test=NAME``) and the project's scripts.
        request precharges that bank.
      - Pick model (``make model``, and ``make -C model model-fault`` shows the
        starvation without the rule); ``test=order``.
+   * - P1
+     - Idle (refresh only, lane clocks stopped) left 2,676 flops on the
+       ungated core root, mostly the queue's age matrix, pair flags and bank
+       one-hot and the scheduler's bank machines, and idle power was 29% of
+       full load against 15%.
+     - high
+     - The queue's entry-written registers moved to the queue gate, and a
+       sixth gate clocks the scheduler and the rarely changing core
+       registers, with an enable decided a cycle ahead. 473 flops remain on
+       the root.
+     - ``scripts/idle_power.tcl`` on the routed layout; the bench, with an
+       ungated copy of the block compared output by output in 144 runs.

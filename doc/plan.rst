@@ -188,9 +188,13 @@ at most 2.6 mm through the macro channels (1.6 ns) and one leaf level
 gave 3.13 to 3.24 ns with a slew aim of 0.2 ns, so the budget is about
 3.2 ns in practice, still within the limit.
 
-The five core clock gates (``sdlclkp``) sit beside the clock pin and gate the
-queue entries, the write path, the formatter's data side, the read path and the
-host return. A gate at the root sees the clock about 3 ns before the leaves
+The six core clock gates (``sdlclkp``) sit beside the clock pin and gate the
+queue entries, the write path, the formatter's data side, the read path, the
+host return and the scheduler. The scheduler's gate also clocks the core's
+timing copy, the counters and the formatter's issue registers, and opens
+whenever an entry is valid or arriving, a request is in progress, a refresh is
+due or about to fall due, a command is on the bus or a timer is running. In
+the idle window it is open about 5.5% of the cycles. A gate at the root sees the clock about 3 ns before the leaves
 that launch its enable, so every enable comes straight from a register that is
 decided one cycle ahead. Idle means refresh only with the lane clocks stopped,
 and then every gate is closed.
@@ -244,7 +248,7 @@ script derives every other size from the macro, the rows and the grid:
      - the kit's SRAM pins route on that grid
 
 Each lane's elastic buffer is fenced at its pins on the south edge, each SRAM's
-read-capture register is fenced beside its read pins, and the five clock gates
+read-capture register is fenced beside its read pins, and the six clock gates
 and the core clock mux are fenced beside the core clock pin at the middle of
 the north edge. Pins follow the edges of the port table, with the PHY command
 group in the west part of the south edge and byte lanes 0, 1 and 2 after it,
