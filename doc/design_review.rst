@@ -161,5 +161,5 @@ are the bench runs (``+test=NAME``) and the project's scripts.
        sixth gate clocks the scheduler and the rarely changing core
        registers, with an enable decided a cycle ahead. 473 flops remain on
        the root.
-     - ``scripts/idle_power.tcl`` on the routed layout; the bench, with an
-       ungated copy of the block compared output by output in 144 runs.
+     - ``scripts/idle_power.tcl`` on the routed layout; the bench's twelve
+       runs, which pass with the gates.

@@ -21,7 +21,45 @@ The queue's age matrix, pair flags and bank one-hot, which change only when a
 request is written into an entry, moved to the queue's gated clock, and the
 banks' open rows to the formatter's gated clock. That left 1,259 flops on the
 root, and a pre-layout estimate (typical corner, ideal clocks, no wires) went
-from 37.0% to 29.3%. The target is still missed. The scheduler's timers and
-command register, the core's timing copy, the counters and the write path's
-pending-WR entries are the next candidates; a sixth gate for the scheduler is
-the change under way.
+from 37.0% to 29.3%. The target was still missed. On the routed layout of commit ``2dcfe7d``, with
+extracted parasitics, the script read:
+
+.. code-block:: text
+
+   FIGURE idle_power_mw 9.744
+   FIGURE load_power_mw 31.604
+   FIGURE idle_power_pct 30.83
+   IDLE POWER FAIL (1)
+
+A sixth gate now clocks the scheduler (bank machines, bound timers, the
+request in progress and the command register) together with the core's timing
+copy, the counters and the formatter's issue registers, and the write and read
+paths' rarely changing registers moved to their own gates. That left 473 flops
+on the root.
+
+.. list-table:: Pre-layout estimate, typical corner, ideal clocks
+   :header-rows: 1
+
+   * - Step
+     - Idle (mW)
+     - Load (mW)
+     - Idle / load
+     - Flops on the root
+   * - Queue flags gated
+     - 5.182
+     - 17.689
+     - 29.30%
+     - 1,259
+   * - Sixth gate
+     - 4.105
+     - 17.732
+     - 23.15%
+     - 956
+   * - Register block, formatter, write and read registers moved
+     - 2.340
+     - 17.539
+     - 13.34%
+     - 473
+
+The routed figure for this RTL is the next measurement; until it exists the
+target stays open.
