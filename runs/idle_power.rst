@@ -61,5 +61,17 @@ on the root.
      - 13.34%
      - 473
 
-The routed figure for this RTL is the next measurement; until it exists the
-target stays open.
+The flow was rerun on this RTL (commit ``9f3bfb9``) and the script read on
+the routed layout:
+
+.. code-block:: text
+
+   FIGURE idle_power_mw 5.677
+   FIGURE load_power_mw 32.400
+   FIGURE idle_power_pct 17.52
+   IDLE POWER FAIL (1)
+
+The layout adds the clock tree's root, which never stops, and the wires, so
+the routed figure stays above the estimate. The target is still open; the
+queue's entry flags (about 160 flops on the root, about 0.5 mW) are the next
+candidates.
