@@ -85,6 +85,37 @@ the core.
      - 0
      - 57,247 / 50.6%
 
+The two runs below were made from a clean checkout by ``make route``, at the
+commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS / TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells / util
+   * - release ``2dcfe7d``
+     - QUEUE_DEPTH 28, reset and power fixes of the RTL
+     - GDS, whole sign-off
+     - +1.118 / 0 (sign-off, ss)
+     - +0.073 (sign-off, ff)
+     - 19
+     - 0 router markers
+     - 52,429 / 51.2% (sign-off)
+   * - ``9f3bfb9``
+     - sixth clock gate
+     - GDS, idle power
+     - +1.197 / 0 (flow, ss)
+     - +0.136 (flow, ff)
+     - 12
+     - 0 router markers
+     - not read / 51.5%
+
 Placement-only trials (runs 03 to 11, 13, 14, 16 to 21 and 25 to 27, and
 seeds of 22, 24 and 29) are not listed; their logs showed no change worth a
 record. Runs 01 to 32 used the netlist of QUEUE_DEPTH 32 before the reset and
