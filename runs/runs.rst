@@ -129,3 +129,4 @@ Records
 * ``clock_tree.rst``: the clock-tree trial and runs 30 and 32.
 * ``idle_power.rst``: the idle-power estimate and the flops on the core root.
 * ``bench_findings.rst``: RTL faults that the bench and the reviews found.
+* ``signoff.rst``: the check lines of the sign-off runs.
