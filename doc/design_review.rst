@@ -150,7 +150,8 @@ are the bench runs (``+test=NAME``) and the project's scripts.
      - While the oldest request hits the open row of its bank, no younger
        request precharges that bank.
      - Pick model (``make model``, and ``make -C model model-fault`` shows the
-       starvation without the rule); ``test=order``.
+       starvation without the rule). A bench test of this exact sequence is
+       still to be written.
    * - P1
      - Idle (refresh only, lane clocks stopped) left 2,676 flops on the
        ungated core root, mostly the queue's age matrix, pair flags and bank
