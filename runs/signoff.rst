@@ -54,4 +54,8 @@ Structure failed on six unread inputs, which are now listed with their reasons; 
 
 The lock check reads N/A in these runs because they ran in a checkout outside the project's own folder; it passes in CI.
 
-DRC of the GDS with fill had not ended when this record was written.
+The DRC of the GDS with fill then ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1905 s
