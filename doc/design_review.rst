@@ -160,7 +160,10 @@ are the bench runs (``+test=NAME``) and the project's scripts.
      - high
      - The queue's entry-written registers moved to the queue gate, and a
        sixth gate clocks the scheduler and the rarely changing core
-       registers, with an enable decided a cycle ahead. 473 flops remain on
-       the root.
+       registers, with an enable decided a cycle ahead. A seventh gate clocks
+       the queue's entry flags and count while the queue holds or takes a
+       request. 312 flops remain on the root, most of them synchronizers,
+       PHY pin registers, the refresh counter and the host port's input
+       register.
      - ``scripts/idle_power.tcl`` on the routed layout; the bench's twelve
        runs, which pass with the gates.

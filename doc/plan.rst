@@ -188,9 +188,11 @@ at most 2.6 mm through the macro channels (1.6 ns) and one leaf level
 gave 3.13 to 3.24 ns with a slew aim of 0.2 ns, so the budget is about
 3.2 ns in practice, still within the limit.
 
-The six core clock gates (``sdlclkp``) sit beside the clock pin and gate the
-queue entries, the write path, the formatter's data side, the read path, the
-host return and the scheduler. The scheduler's gate also clocks the core's
+The seven core clock gates (``sdlclkp``) sit beside the clock pin and gate the
+queue entries, the queue's entry flags, the write path, the formatter's data
+side, the read path, the host return and the scheduler. The flags' gate opens
+while the queue holds a valid entry, has a request in its input register or
+accepts one, so the flags of an empty queue stop with the rest of it. The scheduler's gate also clocks the core's
 timing copy, the counters and the formatter's issue registers, and opens
 whenever an entry is valid or arriving, a request is in progress, a refresh is
 due or about to fall due, a command is on the bus or a timer is running. In
@@ -248,7 +250,7 @@ script derives every other size from the macro, the rows and the grid:
      - the kit's SRAM pins route on that grid
 
 Each lane's elastic buffer is fenced at its pins on the south edge, each SRAM's
-read-capture register is fenced beside its read pins, and the six clock gates
+read-capture register is fenced beside its read pins, and the seven clock gates
 and the core clock mux are fenced beside the core clock pin at the middle of
 the north edge. Pins follow the edges of the port table, with the PHY command
 group in the west part of the south edge and byte lanes 0, 1 and 2 after it,

@@ -134,8 +134,8 @@ foreach inst [$block getInsts] {
 
 # Hold the core clock gates and the core clock mux beside the clock pin
 set clock_cells [cells_matching $block {*u_cg_*u_icg*}]
-if {[llength $clock_cells] != 6} {
-  utl::error FLW 923 "Expected six core clock gates, found [llength $clock_cells]."
+if {[llength $clock_cells] != 7} {
+  utl::error FLW 923 "Expected seven core clock gates, found [llength $clock_cells]."
 }
 set clock_port [$block findBTerm core_clk]
 foreach iterm [[$clock_port getNet] getITerms] {

@@ -151,12 +151,14 @@ module dmc #(
   logic cg_en_read;
   logic cg_en_host;
   logic cg_en_sched;
+  logic cg_en_flags;
   logic clk_queue;
   logic clk_write;
   logic clk_format;
   logic clk_read;
   logic clk_host;
   logic clk_sched;
+  logic clk_flags;
 
   dmc_clock_gate u_cg_queue (
     .clk         (clk_core),
@@ -198,6 +200,13 @@ module dmc #(
     .enable      (cg_en_sched),
     .test_enable (scan_en),
     .gclk        (clk_sched)
+  );
+
+  dmc_clock_gate u_cg_flags (
+    .clk         (clk_core),
+    .enable      (cg_en_flags),
+    .test_enable (scan_en),
+    .gclk        (clk_flags)
   );
 
   // connect the registers
@@ -314,6 +323,7 @@ module dmc #(
   ) u_req_queue (
     .clk            (clk_core),
     .clk_gated      (clk_queue),
+    .clk_flags      (clk_flags),
     .rst_n          (rst_n),
     .host_req_valid (host_req_valid),
     .host_req_ready (host_req_ready),
@@ -332,6 +342,7 @@ module dmc #(
     .crc_fail       (crc_fail),
     .crc_fatal        (crc_fatal),
     .cg_en            (cg_en_queue),
+    .flags_cg_en      (cg_en_flags),
     .bank_open        (bank_open),
     .bank_row         (bank_row),
     .row_event        (row_event),

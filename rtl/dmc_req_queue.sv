@@ -4,6 +4,7 @@ module dmc_req_queue #(
 ) (
   input  logic                                    clk,
   input  logic                                    clk_gated,
+  input  logic                                    clk_flags,
   input  logic                                    rst_n,
 
   // host request port
@@ -28,6 +29,7 @@ module dmc_req_queue #(
   output logic                                    crc_fail,
   output logic                                    crc_fatal,
   output logic                                    cg_en,
+  output logic                                    flags_cg_en,
 
   // bank state from the scheduler
   input  logic [7:0]                              bank_open,
@@ -115,6 +117,7 @@ module dmc_req_queue #(
   logic                    room;
   logic                    wb_ok;
   logic                    cg_en_q;
+  logic                    flags_cg_en_q;
 
   // Register the request
   assign accept = host_req_valid && ready_q;
@@ -261,7 +264,7 @@ module dmc_req_queue #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_flags or negedge rst_n) begin
       if (!rst_n) begin
         valid_q[i]       <= 1'b0;
         row_hit_q[i]     <= 1'b0;
@@ -305,7 +308,7 @@ module dmc_req_queue #(
       assign in_bank_b[i] = bank_d[i][b];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_flags or negedge rst_n) begin
       if (!rst_n) begin
         oldest_miss_q[b] <= 1'b0;
         ready_hit_q[b]   <= 1'b0;
@@ -316,7 +319,7 @@ module dmc_req_queue #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       oldest_q <= '0;
     end else begin
@@ -331,7 +334,7 @@ module dmc_req_queue #(
   assign count_more = count_keep + COUNT_W'(1);
   assign count_d    = place ? count_more : count_keep;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
       free_q  <= 1'b0;
@@ -358,11 +361,26 @@ module dmc_req_queue #(
     end
   end
 
+  // Open the flags' clock while the queue holds or takes a request
+  // The enable is registered a cycle ahead of the edge it opens. A flag changes at an edge only when
+  // the cycle before holds a valid entry or a placed request, and either follows from an accepted
+  // request or a valid entry one cycle earlier still. Flags of an empty queue stay as they are, and
+  // the stale row-hit and data flags of free entries are written again with each new entry. The gate
+  // stays open in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags_cg_en_q <= 1'b1;
+    end else begin
+      flags_cg_en_q <= accept || in_valid_q || (|valid_q);
+    end
+  end
+
   // Drive the outputs
   assign host_req_ready   = ready_q;
   assign crc_fail         = fail_q;
   assign crc_fatal        = fatal_q;
   assign cg_en            = cg_en_q;
+  assign flags_cg_en      = flags_cg_en_q;
   assign queue_busy       = in_valid_q || (|valid_q);
   assign entry_ready      = ready_entry_q;
   assign entry_write      = write_q;
