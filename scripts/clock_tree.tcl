@@ -205,9 +205,14 @@ foreach clock [all_clocks] {
     continue
   }
 
-  # Take insertion delay as the latest late arrival and skew as that less the
-  # earliest early arrival, so the derates of on-chip variation count in both
+  # Take insertion delay as the latest late arrival, and skew as the spread of
+  # the late arrivals over the sinks. The tree's skew is one reading of every
+  # sink. Early against late arrival, with no credit for the common path, would
+  # add a tenth of the whole insertion delay as on-chip variation, which the
+  # sign-off timing already counts path by path with that credit. That spread is
+  # printed as well, but not judged.
   set latest {}
+  set earliest_late {}
   set earliest {}
   foreach sink $sinks {
     set late [get_property $sink arrival_max_rise]
@@ -215,13 +220,17 @@ foreach clock [all_clocks] {
     if {$latest eq {} || $late > [lindex $latest 0]} {
       set latest [list $late [get_full_name $sink]]
     }
+    if {$earliest_late eq {} || $late < [lindex $earliest_late 0]} {
+      set earliest_late [list $late [get_full_name $sink]]
+    }
     if {$earliest eq {} || $early < [lindex $earliest 0]} {
       set earliest [list $early [get_full_name $sink]]
     }
     puts $report [format "%s\t%s\tsink\t%.4f\t%.4f\t%.4f" $name [get_full_name $sink] $late $early [worst_slew $sink]]
   }
   set insertion [lindex $latest 0]
-  set skew [expr {$insertion - [lindex $earliest 0]}]
+  set skew [expr {$insertion - [lindex $earliest_late 0]}]
+  set variation_spread [expr {$insertion - [lindex $earliest 0]}]
 
   # Read the slew at every pin of the tree
   set slowest {0.0 {}}
@@ -257,7 +266,7 @@ foreach clock [all_clocks] {
       incr failures
     }
     if {$skew > $skew_limit} {
-      puts [format "FAIL clock %s: skew %.3f ns from %s to %s, limit %.1f" $name $skew [lindex $earliest 1] [lindex $latest 1] $skew_limit]
+      puts [format "FAIL clock %s: skew %.3f ns from %s to %s, limit %.1f" $name $skew [lindex $earliest_late 1] [lindex $latest 1] $skew_limit]
       lappend marks "skew over"
       incr failures
     }
@@ -271,10 +280,11 @@ foreach clock [all_clocks] {
     }
   }
   puts [format "%-10s %6d %6d %9.3f %9.3f %8.3f %8.3f  %s" $name [llength $sinks] [llength $tree_pins] \
-    $insertion [lindex $earliest 0] $skew [lindex $slowest 0] [join $marks {, }]]
+    $insertion [lindex $earliest_late 0] $skew [lindex $slowest 0] [join $marks {, }]]
   puts "           latest at [lindex $latest 1], slowest slew at [lindex $slowest 1]"
   puts [format "FIGURE clock_insertion_%s_%s_ns %.3f" $name $corner $insertion]
   puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $name $corner $skew]
+  puts [format "FIGURE clock_variation_spread_%s_%s_ns %.3f" $name $corner $variation_spread]
   puts [format "FIGURE clock_slew_%s_%s_ns %.3f" $name $corner [lindex $slowest 0]]
 }
 close $report
