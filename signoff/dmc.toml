@@ -105,11 +105,125 @@ modes = ["shift"]
 reason = "in scan mode the reset synchronizers are bypassed and the tester holds both resets high while it shifts"
 
 # power
-# The feed points on the met5 straps (power.sources.VDD and power.sources.VSS)
-# follow from the frozen floorplan and are not given yet, so the grid is fed
-# over all of its met5 pins.
+# The SoC's met5 straps lie on the block's and carry the supply in across the
+# west and east edges, so each strap is fed at both of its ends. The points
+# below were written by scripts/power_sources.py from the routed DEF; the
+# floorplan fixes them.
 [power]
 workload = "test=workload,seed=1"
+sources.VDD = [
+  ["met5", 10.920, 38.080], ["met5", 2238.020, 38.080],
+  ["met5", 10.920, 65.280], ["met5", 2238.020, 65.280],
+  ["met5", 10.920, 92.480], ["met5", 2238.020, 92.480],
+  ["met5", 10.920, 119.680], ["met5", 2238.020, 119.680],
+  ["met5", 10.920, 146.880], ["met5", 2238.020, 146.880],
+  ["met5", 10.920, 174.080], ["met5", 2238.020, 174.080],
+  ["met5", 10.920, 201.280], ["met5", 2238.020, 201.280],
+  ["met5", 10.920, 228.480], ["met5", 2238.020, 228.480],
+  ["met5", 10.920, 255.680], ["met5", 2238.020, 255.680],
+  ["met5", 10.920, 282.880], ["met5", 2238.020, 282.880],
+  ["met5", 10.920, 310.080], ["met5", 2238.020, 310.080],
+  ["met5", 10.920, 337.280], ["met5", 2238.020, 337.280],
+  ["met5", 10.920, 364.480], ["met5", 2238.020, 364.480],
+  ["met5", 10.920, 391.680], ["met5", 2238.020, 391.680],
+  ["met5", 10.920, 418.880], ["met5", 2238.020, 418.880],
+  ["met5", 10.920, 446.080], ["met5", 2238.020, 446.080],
+  ["met5", 10.920, 473.280], ["met5", 2238.020, 473.280],
+  ["met5", 10.920, 500.480], ["met5", 2238.020, 500.480],
+  ["met5", 10.920, 527.680], ["met5", 2238.020, 527.680],
+  ["met5", 10.920, 554.880], ["met5", 2238.020, 554.880],
+  ["met5", 10.920, 582.080], ["met5", 2238.020, 582.080],
+  ["met5", 10.920, 609.280], ["met5", 2238.020, 609.280],
+  ["met5", 10.920, 636.480], ["met5", 2238.020, 636.480],
+  ["met5", 10.920, 663.680], ["met5", 2238.020, 663.680],
+  ["met5", 10.920, 690.880], ["met5", 2238.020, 690.880],
+  ["met5", 10.920, 718.080], ["met5", 2238.020, 718.080],
+  ["met5", 10.920, 745.280], ["met5", 2238.020, 745.280],
+  ["met5", 10.920, 772.480], ["met5", 2238.020, 772.480],
+  ["met5", 10.920, 799.680], ["met5", 2238.020, 799.680],
+  ["met5", 10.920, 826.880], ["met5", 2238.020, 826.880],
+  ["met5", 10.920, 854.080], ["met5", 2238.020, 854.080],
+  ["met5", 10.920, 881.280], ["met5", 2238.020, 881.280],
+  ["met5", 10.920, 908.480], ["met5", 2238.020, 908.480],
+  ["met5", 10.920, 935.680], ["met5", 2238.020, 935.680],
+  ["met5", 10.920, 962.880], ["met5", 2238.020, 962.880],
+  ["met5", 10.920, 990.080], ["met5", 2238.020, 990.080],
+  ["met5", 10.920, 1017.280], ["met5", 2238.020, 1017.280],
+  ["met5", 10.920, 1044.480], ["met5", 2238.020, 1044.480],
+  ["met5", 10.920, 1071.680], ["met5", 2238.020, 1071.680],
+  ["met5", 10.920, 1098.880], ["met5", 2238.020, 1098.880],
+  ["met5", 10.920, 1126.080], ["met5", 2238.020, 1126.080],
+  ["met5", 10.920, 1153.280], ["met5", 2238.020, 1153.280],
+  ["met5", 10.920, 1180.480], ["met5", 2238.020, 1180.480],
+  ["met5", 10.920, 1207.680], ["met5", 2238.020, 1207.680],
+  ["met5", 10.920, 1234.880], ["met5", 2238.020, 1234.880],
+  ["met5", 10.920, 1262.080], ["met5", 2238.020, 1262.080],
+  ["met5", 10.920, 1289.280], ["met5", 2238.020, 1289.280],
+  ["met5", 10.920, 1316.480], ["met5", 2238.020, 1316.480],
+  ["met5", 10.920, 1343.680], ["met5", 2238.020, 1343.680],
+  ["met5", 10.920, 1370.880], ["met5", 2238.020, 1370.880],
+  ["met5", 10.920, 1398.080], ["met5", 2238.020, 1398.080],
+  ["met5", 10.920, 1425.280], ["met5", 2238.020, 1425.280],
+  ["met5", 10.920, 1452.480], ["met5", 2238.020, 1452.480],
+  ["met5", 10.920, 1479.680], ["met5", 2238.020, 1479.680],
+]
+sources.VSS = [
+  ["met5", 10.920, 24.480], ["met5", 2238.020, 24.480],
+  ["met5", 10.920, 51.680], ["met5", 2238.020, 51.680],
+  ["met5", 10.920, 78.880], ["met5", 2238.020, 78.880],
+  ["met5", 10.920, 106.080], ["met5", 2238.020, 106.080],
+  ["met5", 10.920, 133.280], ["met5", 2238.020, 133.280],
+  ["met5", 10.920, 160.480], ["met5", 2238.020, 160.480],
+  ["met5", 10.920, 187.680], ["met5", 2238.020, 187.680],
+  ["met5", 10.920, 214.880], ["met5", 2238.020, 214.880],
+  ["met5", 10.920, 242.080], ["met5", 2238.020, 242.080],
+  ["met5", 10.920, 269.280], ["met5", 2238.020, 269.280],
+  ["met5", 10.920, 296.480], ["met5", 2238.020, 296.480],
+  ["met5", 10.920, 323.680], ["met5", 2238.020, 323.680],
+  ["met5", 10.920, 350.880], ["met5", 2238.020, 350.880],
+  ["met5", 10.920, 378.080], ["met5", 2238.020, 378.080],
+  ["met5", 10.920, 405.280], ["met5", 2238.020, 405.280],
+  ["met5", 10.920, 432.480], ["met5", 2238.020, 432.480],
+  ["met5", 10.920, 459.680], ["met5", 2238.020, 459.680],
+  ["met5", 10.920, 486.880], ["met5", 2238.020, 486.880],
+  ["met5", 10.920, 514.080], ["met5", 2238.020, 514.080],
+  ["met5", 10.920, 541.280], ["met5", 2238.020, 541.280],
+  ["met5", 10.920, 568.480], ["met5", 2238.020, 568.480],
+  ["met5", 10.920, 595.680], ["met5", 2238.020, 595.680],
+  ["met5", 10.920, 622.880], ["met5", 2238.020, 622.880],
+  ["met5", 10.920, 650.080], ["met5", 2238.020, 650.080],
+  ["met5", 10.920, 677.280], ["met5", 2238.020, 677.280],
+  ["met5", 10.920, 704.480], ["met5", 2238.020, 704.480],
+  ["met5", 10.920, 731.680], ["met5", 2238.020, 731.680],
+  ["met5", 10.920, 758.880], ["met5", 2238.020, 758.880],
+  ["met5", 10.920, 786.080], ["met5", 2238.020, 786.080],
+  ["met5", 10.920, 813.280], ["met5", 2238.020, 813.280],
+  ["met5", 10.920, 840.480], ["met5", 2238.020, 840.480],
+  ["met5", 10.920, 867.680], ["met5", 2238.020, 867.680],
+  ["met5", 10.920, 894.880], ["met5", 2238.020, 894.880],
+  ["met5", 10.920, 922.080], ["met5", 2238.020, 922.080],
+  ["met5", 10.920, 949.280], ["met5", 2238.020, 949.280],
+  ["met5", 10.920, 976.480], ["met5", 2238.020, 976.480],
+  ["met5", 10.920, 1003.680], ["met5", 2238.020, 1003.680],
+  ["met5", 10.920, 1030.880], ["met5", 2238.020, 1030.880],
+  ["met5", 10.920, 1058.080], ["met5", 2238.020, 1058.080],
+  ["met5", 10.920, 1085.280], ["met5", 2238.020, 1085.280],
+  ["met5", 10.920, 1112.480], ["met5", 2238.020, 1112.480],
+  ["met5", 10.920, 1139.680], ["met5", 2238.020, 1139.680],
+  ["met5", 10.920, 1166.880], ["met5", 2238.020, 1166.880],
+  ["met5", 10.920, 1194.080], ["met5", 2238.020, 1194.080],
+  ["met5", 10.920, 1221.280], ["met5", 2238.020, 1221.280],
+  ["met5", 10.920, 1248.480], ["met5", 2238.020, 1248.480],
+  ["met5", 10.920, 1275.680], ["met5", 2238.020, 1275.680],
+  ["met5", 10.920, 1302.880], ["met5", 2238.020, 1302.880],
+  ["met5", 10.920, 1330.080], ["met5", 2238.020, 1330.080],
+  ["met5", 10.920, 1357.280], ["met5", 2238.020, 1357.280],
+  ["met5", 10.920, 1384.480], ["met5", 2238.020, 1384.480],
+  ["met5", 10.920, 1411.680], ["met5", 2238.020, 1411.680],
+  ["met5", 10.920, 1438.880], ["met5", 2238.020, 1438.880],
+  ["met5", 10.920, 1466.080], ["met5", 2238.020, 1466.080],
+  ["met5", 10.920, 1493.280], ["met5", 2238.020, 1493.280],
+]
 
 # inputs that the design does not need
 [[allow]]
