@@ -24,6 +24,8 @@ help:
 	@echo "make check-floorplan"
 	@echo "make eqcheck-placed  placed netlist equal to the RTL"
 	@echo "make route        flow through detailed routing, fill and GDS"
+	@echo "make handoff      hand-off LEF, Liberty and SDC of the routed layout, with their check"
+	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
 	@echo "make signoff      whole sign-off of the routed layout and the own checks"
 	@echo "make model        ordering models (not in CI)"
 
@@ -114,9 +116,17 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.def
 ci: check-codes bench synth place check-floorplan early eqcheck-placed
 	@echo "ci: done"
 
+# Hand-off views of the routed layout
+.PHONY: handoff
+handoff: check-views
+
+# Own checks and the view check on bad inputs, each of which must fail
+.PHONY: bad-inputs
+bad-inputs: check-bad-inputs check-views-bad
+
 # Whole sign-off
 .PHONY: signoff
-signoff: route
+signoff: route handoff
 	rm -f $(DMC_BUILD)/signoff.failed
 	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
 	  || touch $(DMC_BUILD)/signoff.failed

@@ -60,3 +60,64 @@ The block's grid uses met4 stripes and met5 straps, with met5 over every SRAM.
 Its supplies are ``VDD`` and ``VSS`` for the cells and ``vccd1`` and ``vssd1``
 of the SRAMs, joined to them in the block. Lay the SoC's met5 straps over the
 block's straps at the same pitch and connect them there.
+
+Views
+-----
+
+The LEF, the timing models and the mode SDCs are written from the routed
+layout by ``make handoff``, which also checks them. ``make signoff`` builds
+them after the layout. They are placed in ``build/views/`` and are never
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents and how it is made
+   * - Abstract
+     - ``dmc.lef``
+     - Macro ``dmc`` of class BLOCK with the size of the routed die, every
+       port as a pin on its edge, and ``VDD`` and ``VSS`` on the met5 straps.
+       Every layer from li1 to met5 is blocked over the whole block.
+   * - Timing models
+     - ``dmc_ss_100C_1v60.lib``, ``dmc_tt_025C_1v80.lib``,
+       ``dmc_ff_n40C_1v95.lib``
+     - One cell ``dmc`` in the library ``dmc_<corner>``, written in
+       functional mode with the corner's cell library and with parasitics
+       extracted by the kit's maximum, nominal and minimum RC rules.
+   * - Constraints
+     - ``dmc_func.sdc``, ``dmc_shift.sdc``
+     - The constraints of each mode as the routed layout resolves them, in
+       plain SDC. Port budgets refer to a register clock pin near the mean
+       clock arrival (``-reference_pin``), and the clocks are propagated.
+
+Each timing model was written in a session that held its own corner only.
+A model written with several corners loaded can give the fast view the slow
+corner's clock-to-output delays, which hides hold misses at the top. The
+check of ``make handoff`` therefore times every model alone and requires the
+fast corner's clock-to-output to be below the slow corner's at every output.
+It also requires the LEF's size to equal the die of the routed DEF and every
+port to be a pin of the LEF and of each model.
+
+Note the following when you time the block at the top:
+
+* The timing models and the SDCs carry no driving cell. The block's own
+  constraints drive every input with a ``sky130_fd_sc_hd__buf_4`` of the
+  slow library, and a model written with it would count that buffer into
+  every arc from an input, the clock ports included. Your top's drivers take
+  its place.
+* Clock-to-output arcs include the block's clock insertion delay, which the
+  clock pins also give as their clock tree path. Time the top with
+  propagated clocks, because with ideal clocks the timer takes the insertion
+  off the arcs.
+* The models are of functional mode (``scan_mode`` and ``scan_en`` at 0). The
+  shift mode has no model; its port budgets are in ``dmc_shift.sdc``.
+* A model holds no path exception that names pins or ports with ``-to`` or
+  ``-through``, such as the bound on ``scan_out`` in functional mode. Those
+  paths are timed there as ordinary ones, so set such exceptions again in
+  the top's constraints where they still apply.
+* The SRAMs have a typical Liberty only, so every model times them with it
+  and with the constraints' derate of 10% each way.
+* The SDCs name pins inside the block, so they apply with the block's
+  netlist and not with the timing models.
