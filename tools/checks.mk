@@ -187,7 +187,10 @@ check-power: $(CHECKS_POWER_DIR)/load.saif $(CHECKS_POWER_DIR)/idle.saif
 #   gray    the placed layout with one read-pointer synchronizer moved across
 #           the die (tests/cases/gray_far_synchronizer.sed)
 #   clock   the functional constraints plus a clock-path slew limit that no
-#           tree meets (tests/cases/clock_tight_slew.sdc), at the slow corner
+#           tree meets (tests/cases/clock_tight_slew.sdc), at the slow corner,
+#           and once more with the write path's clock gate slowed four times
+#           (tests/cases/clock_slow_gate.sdc), so that the core clock's skew
+#           is over its limit
 #   scan    the netlist with one scan data pin of chain 6 tied low
 #           (tests/cases/scan_broken_chain.sed)
 #   xcheck  the netlist with the reset pin of the host_rd_valid flop tied
@@ -210,6 +213,12 @@ check-bad-inputs: $$(CHECKS_PLACED_DEF) $$(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECK
 	  timeout 1800 $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BAD)/clock.log 2>&1
 	@grep -m 3 'FAIL clock .*: slew' $(CHECKS_BAD)/clock.log
 	@grep '^CLOCK TREE FAIL' $(CHECKS_BAD)/clock.log
+	@echo "bad inputs: clock tree with one core clock gate slowed four times"
+	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_WORK=$(CHECKS_BAD) CHECK_DEF=$(CHECKS_DEF) CHECK_MODE=func \
+	  CHECK_SDC="constraints/dmc_func.sdc tests/cases/clock_slow_gate.sdc" \
+	  timeout 1800 $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BAD)/clock_skew.log 2>&1
+	@grep 'FAIL clock core_clk: skew' $(CHECKS_BAD)/clock_skew.log
+	@grep '^CLOCK TREE FAIL' $(CHECKS_BAD)/clock_skew.log
 	@echo "bad inputs: scan shift with a broken chain"
 	sed -f tests/cases/scan_broken_chain.sed $(CHECKS_NETLIST) > $(CHECKS_BAD)/scan_broken_chain.v
 	! cmp -s $(CHECKS_NETLIST) $(CHECKS_BAD)/scan_broken_chain.v

@@ -52,7 +52,8 @@ eqcheck: $(NETLIST) $(SYNTH_NETLIST) $$(SRAM_LIB)
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) SRAM_LIB=$(SRAM_LIB) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
 	  bash $(TOOLS_DIR)/equivalence.sh $(NETLIST) $(EQ_DIR) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(RTL_FILES)
 
-# Own checks, layout hand-over and simulator runs
+# Own checks, layout hand-over, hand-off views and simulator runs
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/layout.mk
+include $(TOOLS_DIR)/views.mk
 -include $(TOOLS_DIR)/sim.mk
