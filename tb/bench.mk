@@ -66,3 +66,71 @@ bench-bad-input:
 	@echo "bench-bad-input: the bench fails on a short start-up count, as it must"
 
 .PHONY: bench-bad-input
+
+# each case breaks a copy of the RTL as a missing rule or a surviving mutant would, and its run must then fail
+BENCH_FAULTS = starve_rule starve_read_rule tras_clamp lane1_scan apb_scan lane2_reset bank7_row faw_window
+
+fault_file_starve_rule = rtl/dmc_scheduler.sv
+fault_sed_starve_rule  = s/assign pre_young_ok = pre_ok & ~ready_hit_bank;/assign pre_young_ok = pre_ok;/
+fault_run_starve_rule  = +test=order +seed=3
+fault_says_starve_rule = PRE to bank 0 at cycle
+
+fault_file_starve_read_rule = rtl/dmc_scheduler.sv
+fault_sed_starve_read_rule  = s/assign wr_young_ok  = wr_first_ok & {8{!oldest_hit_read}};/assign wr_young_ok  = wr_first_ok;/
+fault_run_starve_read_rule  = +test=starve_read +seed=3
+fault_says_starve_read_rule = BENCH ERROR oldest read
+
+fault_file_tras_clamp = rtl/dmc_regs_apb.sv
+fault_sed_tras_clamp  = s/at_least(12'(apb_pwdata\[20:16\]), 12'd2)/at_least(12'(apb_pwdata[20:16]), 12'd1)/
+fault_run_tras_clamp  = +test=order +seed=3
+fault_says_tras_clamp = after t_ras 1 and t_rcd 1
+
+fault_file_lane1_scan = rtl/dmc.sv
+fault_sed_lane1_scan  = /u_lane_clk_mux1 (/,/);/s/(scan_clk)/(1'b1)/
+fault_run_lane1_scan  = +test=reset +seed=7
+fault_says_lane1_scan = reads in capture mode: traffic did not drain
+
+fault_file_apb_scan = rtl/dmc.sv
+fault_sed_apb_scan  = /u_apb_clk_mux (/,/);/s/(scan_clk)/(1'b1)/
+fault_run_apb_scan  = +test=reset +seed=7
+fault_says_apb_scan = APB: no pready
+
+fault_file_lane2_reset = rtl/dmc.sv
+fault_sed_lane2_reset  = s/scan_mode ? {3{rst_core_n}} : lane_rst_core_n;/scan_mode ? {~rst_core_n, rst_core_n, rst_core_n} : lane_rst_core_n;/
+fault_run_lane2_reset  = +test=reset +seed=7
+fault_says_lane2_reset = reads in capture mode: traffic did not drain
+
+# bit 2 of bank 7's row record inverted on every edge that keeps it
+fault_file_bank7_row  = rtl/dmc_bank.sv
+fault_sed_bank7_row   = s/^module dmc_bank (/module dmc_bank \#(parameter logic [13:0] ROW_FLIP = 14'h0) (/; s/^\( *\)row_q <= activate_row_q;/\1row_q <= activate_row_q;\n\1end else begin\n\1row_q <= row_q ^ ROW_FLIP;/
+fault_file2_bank7_row = rtl/dmc_scheduler.sv
+fault_sed2_bank7_row  = s/dmc_bank u_bank (/dmc_bank \#(.ROW_FLIP(b == 7 ? 14'h4 : 14'h0)) u_bank (/
+fault_run_bank7_row   = +test=fault +seed=8
+fault_says_bank7_row  = BENCH ERROR
+
+fault_file_faw_window = rtl/dmc_scheduler.sv
+fault_sed_faw_window  = s/faw_d\[k\] = faw_q\[k\] - 5'(faw_q\[k\] != 5'd0);/faw_d[k] = (faw_q[k] ^ ((k == 0) ? 5'd4 : 5'd0)) - 5'(faw_q[k] != 5'd0);/
+fault_run_faw_window  = +test=random +seed=11
+fault_says_faw_window = t_faw (first to fifth ACT) violated
+
+define bench_fault
+bench-fault-$(1):
+	rm -rf $(BENCH_DIR)/fault/$(1)
+	mkdir -p $(BENCH_DIR)/fault/$(1)/rtl
+	cp $(BENCH_RTL) $(BENCH_DIR)/fault/$(1)/rtl/
+	sed -i -e "$(fault_sed_$(1))" $(BENCH_DIR)/fault/$(1)/$(fault_file_$(1))
+	! cmp -s $(fault_file_$(1)) $(BENCH_DIR)/fault/$(1)/$(fault_file_$(1))
+	$(if $(fault_file2_$(1)),sed -i -e "$(fault_sed2_$(1))" $(BENCH_DIR)/fault/$(1)/$(fault_file2_$(1)))
+	$(if $(fault_file2_$(1)),! cmp -s $(fault_file2_$(1)) $(BENCH_DIR)/fault/$(1)/$(fault_file2_$(1)))
+	$(MAKE) -f tb/bench.mk BENCH_DIR=$(BENCH_DIR)/fault/$(1) BENCH_RTL="$(addprefix $(BENCH_DIR)/fault/$(1)/,$(BENCH_RTL))" bench-build
+	$(BENCH_DIR)/fault/$(1)/obj/tb_dmc $(fault_run_$(1)) +period_ns=12.5 > $(BENCH_DIR)/fault/$(1)/run.log 2>&1 || true
+	grep -m 3 -F "$(fault_says_$(1))" $(BENCH_DIR)/fault/$(1)/run.log
+	grep -qx "BENCH FAIL" $(BENCH_DIR)/fault/$(1)/run.log
+	@echo "bench-fault-$(1): $(fault_run_$(1)) fails on the broken copy, as it must"
+endef
+
+$(foreach case,$(BENCH_FAULTS),$(eval $(call bench_fault,$(case))))
+
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
+
+.PHONY: bench-faults $(addprefix bench-fault-,$(BENCH_FAULTS))

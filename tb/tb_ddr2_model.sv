@@ -79,6 +79,8 @@ module tb_ddr2_model (
   int      read_latency = 10;
   real     lane_offset_ns[3] = '{0.0, 0.0, 0.0};
   command_t command_expected[$];
+  bit       log_commands = 1'b0;
+  command_record_t command_log[$];
 
   // fault expectations set by the test before it arms FAULT
   int          row_fault_bit = -1;
@@ -648,6 +650,8 @@ module tb_ddr2_model (
   // one command in slot 0
   function automatic void command_seen(dram_op_t op, int bank, int addr);
     command_count[op]++;
+    if (log_commands)
+      command_log.push_back('{cycle, op, bank, addr});
     if (cycle - release_cycle < 32)
       bench_error($sformatf("DRAM: %s %0d cycles after rst_core_n rose, inside the start-up count", op_name(op), cycle - release_cycle));
     if (idle_window && op != DRAM_REF && op != DRAM_PREA && op != DRAM_PRE)

@@ -72,7 +72,24 @@ module tb_dmc;
     .scan_clk (scan_clk)
   );
 
-  dmc dut (.*);
+  // pin clocks, in capture mode all from scan_clk, which then takes the core clock's edges
+  bit          capture_mode = 1'b0;
+  logic        pin_core_clk;
+  logic        pin_apb_clk;
+  logic        pin_scan_clk;
+  logic        apb_bus_clk;
+
+  assign pin_core_clk = capture_mode ? 1'b0 : core_clk;
+  assign pin_apb_clk  = capture_mode ? 1'b0 : apb_clk;
+  assign pin_scan_clk = capture_mode ? core_clk : scan_clk;
+  assign apb_bus_clk  = capture_mode ? core_clk : apb_clk;
+
+  dmc dut (
+    .*,
+    .core_clk (pin_core_clk),
+    .apb_clk  (pin_apb_clk),
+    .scan_clk (pin_scan_clk)
+  );
 
   tb_host u_host (
     .core_clk       (core_clk),
@@ -92,7 +109,7 @@ module tb_dmc;
   );
 
   tb_apb_master u_apb (
-    .apb_clk     (apb_clk),
+    .apb_clk     (apb_bus_clk),
     .rst_apb_n   (rst_apb_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -180,9 +197,15 @@ module tb_dmc;
   int          fresh_column = 0;
   int          miss_wait_worst = 0;
   int          row_pool[15];
+  bit          accept_log_on = 1'b0;
+  longint      accept_cycles[$];
 
-  always @(posedge core_clk)
+  // cycle count, and the cycle of each accepted request while a test asks for it
+  always @(posedge core_clk) begin
     cycle++;
+    if (accept_log_on && host_req_valid === 1'b1 && host_req_ready === 1'b1)
+      accept_cycles.push_back(cycle);
+  end
 
   // forward what the DRAM saw to the reference model
   always @(negedge core_clk) begin
@@ -258,7 +281,7 @@ module tb_dmc;
   endtask
 
   task automatic apb_cycles(int count);
-    repeat (count) @(posedge apb_clk);
+    repeat (count) @(posedge apb_bus_clk);
   endtask
 
   task automatic step(string text);
@@ -402,6 +425,18 @@ module tb_dmc;
     timing.t_refi = refresh_interval;
     reg_write(REG_TIMING3, timing_register(timing, 3));
     u_ddr2.set_timing(timing);
+    u_ddr2.start_scheduler(cycle, 1'b1);
+    u_ddr2.first_act_needs_prea = 1'b0;
+    reg_write(REG_CTRL, CTRL_LOAD);
+    timing_loaded = timing;
+  endtask
+
+  // new timing copy while the block is quiet
+  task automatic reload_timing_body(timing_t timing);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_TIMING0 + 12'(4 * i), timing_register(timing, i));
+    u_ddr2.set_timing(timing);
+    u_ddr2.read_latency = u_ddr2.read_latency < timing.wdl + 2 ? timing.wdl + 2 : u_ddr2.read_latency;
     u_ddr2.start_scheduler(cycle, 1'b1);
     u_ddr2.first_act_needs_prea = 1'b0;
     reg_write(REG_CTRL, CTRL_LOAD);
@@ -620,7 +655,8 @@ module tb_dmc;
     PROCEDURE_QUIESCE,
     PROCEDURE_QUIESCE_MODEL,
     PROCEDURE_CHECK,
-    PROCEDURE_WAIT_REFRESH
+    PROCEDURE_WAIT_REFRESH,
+    PROCEDURE_TIMING
   } procedure_t;
 
   procedure_t  procedure_code = PROCEDURE_CHECK;
@@ -655,6 +691,7 @@ module tb_dmc;
         PROCEDURE_QUIESCE:       quiesce_body(procedure_number, procedure_text);
         PROCEDURE_QUIESCE_MODEL: quiesce_model_body(procedure_number, procedure_text);
         PROCEDURE_CHECK:         check_registers_body(procedure_text);
+        PROCEDURE_TIMING:        reload_timing_body(procedure_timing);
         default:                 wait_refresh_body(procedure_number);
       endcase
       procedure_done = ~procedure_done;
@@ -683,6 +720,10 @@ module tb_dmc;
 
   task automatic wait_refresh(int limit);
     run_procedure(PROCEDURE_WAIT_REFRESH, limit, "", timing_loaded);
+  endtask
+
+  task automatic reload_timing(timing_t timing);
+    run_procedure(PROCEDURE_TIMING, 0, "", timing);
   endtask
 
   // traffic runs in its own process, in the background or waited for
@@ -956,6 +997,9 @@ module tb_dmc;
     host_settings(1'b1, 0, 0, 100);
     quiesce(8000, "hazard traffic");
     check_registers("order");
+    starve_steps();
+    short_tras_steps();
+    starve_read_steps();
   endtask
 
   // CRC failure on entry, one kind in each reset epoch
@@ -1394,6 +1438,7 @@ module tb_dmc;
       check_registers("reset behind a REF");
     end
     reg_expect(REG_IRQ_ENABLE, 32'h0000_003F, "IRQ_ENABLE");
+    capture_steps();
   endtask
 
   // fault injection on the driven address and on stored data
@@ -1486,6 +1531,7 @@ module tb_dmc;
     host_settings(1'b1, 0, 0, 100);
     quiesce(4000, "traffic after faults");
     check_registers("fault end");
+    open_rows_steps();
   endtask
 
   // each reset alone and both together in mid-traffic
@@ -1761,6 +1807,571 @@ module tb_dmc;
       end
       check_registers("random");
     end
+
+    // a fresh start at the default timing, so that the interval of refresh stays as it is below
+    step("rst_core_n, then the default timing copy");
+    core_reset(100.0);
+    apb_cycles(6);
+    bring_up(timing_default());
+    host_settings(1'b1, 0, 0, 100);
+    lanes_streaming();
+    faw_steps();
+    slot_reuse_steps();
+  endtask
+
+  // the oldest write against a younger read in its bank and a bank-1 read stream
+  task automatic starve_steps();
+    logic [21:0] held;
+    logic [21:0] behind;
+    int          holds[4];
+    holds = '{10, 14, 19, 25};
+
+    host_settings(1'b1, 0, 0, 100);
+    held = block_address(70, 0, 5);
+    behind = block_address(71, 0, 6);
+    push_write(held, 8'd1);
+    push_write(behind, 8'd1);
+    for (int i = 0; i < 32; i++)
+      push_write(block_address(72, 1, i), 8'd1);
+    quiesce(4000, "starvation set-up");
+
+    foreach (holds[attempt]) begin
+      longint last_word;
+      longint opened;
+      longint first_write;
+      int     words_before;
+      int     open_row;
+      int     passed;
+      int     after;
+      int     restarts;
+      bit     crossed;
+
+      // W with its words held, R right behind it, then the stream
+      step($sformatf("oldest write held back %0d cycles, a younger read in its bank, 240 bank-1 row hits", holds[attempt]));
+      push_read(behind, 8'd4);
+      quiesce(2000, "row of the younger read opened");
+      u_ddr2.command_log.delete();
+      u_ddr2.log_commands = 1'b1;
+      words_before = u_host.words_accepted;
+      u_host.write_hold = 1'b1;
+      push_write(held, 8'd2);
+      push_read(behind, 8'd3);
+      for (int i = 0; i < 240; i++)
+        push_read(block_address(72, 1, i % 32), 8'(16 + i % 200));
+      cycles(holds[attempt]);
+      u_host.write_hold = 1'b0;
+      for (int i = 0; i < 400 && u_host.words_accepted < words_before + 8; i++)
+        @(posedge core_clk);
+      last_word = cycle;
+      quiesce(8000, "bank-1 read stream");
+      u_ddr2.log_commands = 1'b0;
+
+      // walk the pins from W's last word to its first WR
+      // A PRE all of a refresh closes W's row, so the count starts again at the next ACT of that row.
+      opened = -1;
+      first_write = -1;
+      open_row = -1;
+      passed = 0;
+      after = 0;
+      restarts = 0;
+      crossed = 1'b0;
+      foreach (u_ddr2.command_log[i]) begin
+        command_record_t command;
+        command = u_ddr2.command_log[i];
+        if (!crossed && command.cycle >= last_word) begin
+          crossed = 1'b1;
+          if (open_row == 70)
+            opened = last_word;
+        end
+        if (first_write >= 0) begin
+          if (command.op == DRAM_RD && command.bank == 1 && ((command.addr >> 3) & 3) == 0)
+            after++;
+          continue;
+        end
+        case (command.op)
+          DRAM_ACT: begin
+            if (command.bank == 0) begin
+              open_row = command.addr;
+              if (crossed && command.addr == 70 && opened < 0)
+                opened = command.cycle;
+            end
+          end
+          DRAM_PRE: begin
+            if (command.bank == 0) begin
+              if (opened >= 0)
+                bench_error($sformatf("PRE to bank 0 at cycle %0d, after the held write's row opened at cycle %0d and before its first WR",
+                                      command.cycle, opened));
+              open_row = -1;
+              opened = -1;
+            end
+          end
+          DRAM_PREA: begin
+            open_row = -1;
+            if (opened >= 0) begin
+              restarts++;
+              if (command.cycle - opened > 32)
+                bench_error($sformatf("held write's row open for %0d cycles from cycle %0d without its first WR, until a refresh closed it",
+                                      command.cycle - opened, opened));
+            end
+            opened = -1;
+          end
+          DRAM_WR: begin
+            if (crossed && command.bank == 0 && open_row == 70 && (command.addr >> 5) == 5 && ((command.addr >> 3) & 3) == 0)
+              first_write = command.cycle;
+          end
+          DRAM_RD: begin
+            if (crossed && command.bank == 1 && ((command.addr >> 3) & 3) == 0)
+              passed++;
+          end
+          default: ;
+        endcase
+      end
+      if (first_write < 0) begin
+        bench_error("the held write never issued its first WR");
+      end else if (opened < 0) begin
+        bench_error("no ACT of the held write's row came before its first WR");
+      end else begin
+        step($sformatf("held write: first WR %0d cycles after its row opened, %0d bank-1 reads started before it and %0d after, %0d refreshes between",
+                       first_write - opened, passed, after, restarts));
+        if (first_write - opened > 32)
+          bench_error($sformatf("held write waited %0d cycles from its ACT to its first WR, more than 32", first_write - opened));
+        if (after == 0)
+          bench_error("the held write issued only after every younger bank-1 read had started");
+      end
+    end
+    check_registers("starvation sequence");
+  endtask
+
+  // the oldest read against a younger read in its bank and a bank-1 write stream
+  // Older bank-1 writes keep the bus in the write direction until the read becomes the oldest, and their
+  // data are in before it arrives, so that no younger read gets ahead of them.
+  task automatic starve_read_steps();
+    logic [21:0] held;
+    logic [21:0] behind;
+    int          olders[4];
+    olders = '{2, 3, 5, 8};
+
+    host_settings(1'b1, 0, 0, 100);
+    held = block_address(76, 0, 5);
+    behind = block_address(77, 0, 6);
+    push_write(held, 8'd1);
+    push_write(behind, 8'd1);
+    quiesce(4000, "read starvation set-up");
+
+    foreach (olders[attempt]) begin
+      longint oldest_from;
+      longint opened;
+      longint first_read;
+      int     words_before;
+      int     older_done;
+      int     open_row;
+      int     passed;
+      int     after;
+      int     restarts;
+      bit     crossed;
+
+      // older writes, then R and a younger read in its bank, then the stream
+      step($sformatf("oldest read behind %0d older bank-1 writes, a younger read in its bank, 96 bank-1 row-hit writes",
+                     olders[attempt]));
+      push_read(behind, 8'd4);
+      quiesce(2000, "row of the younger read opened");
+      u_ddr2.command_log.delete();
+      u_ddr2.log_commands = 1'b1;
+      words_before = u_host.words_accepted;
+      for (int i = 0; i < olders[attempt]; i++)
+        push_write(block_address(78, 1, 24 + i), 8'd2);
+      for (int i = 0; i < 400 && u_host.words_accepted < words_before + 8; i++)
+        @(posedge core_clk);
+      push_read(held, 8'd5);
+      push_read(behind, 8'd6);
+      for (int i = 0; i < 96; i++)
+        push_write(block_address(78, 1, i % 24), 8'(16 + i % 200));
+      quiesce(8000, "bank-1 write stream");
+      u_ddr2.log_commands = 1'b0;
+
+      // find the last burst of the older writes, from which R is the oldest
+      oldest_from = -1;
+      older_done = 0;
+      foreach (u_ddr2.command_log[i]) begin
+        command_record_t command;
+        command = u_ddr2.command_log[i];
+        if (command.op == DRAM_WR && command.bank == 1 && (command.addr >> 5) >= 24 && ((command.addr >> 3) & 3) == 3) begin
+          older_done++;
+          if (older_done == olders[attempt])
+            oldest_from = command.cycle;
+        end
+      end
+      if (oldest_from < 0) begin
+        bench_error($sformatf("%0d of %0d older bank-1 writes issued their last WR", older_done, olders[attempt]));
+        continue;
+      end
+
+      // walk the pins from there to R's first RD
+      // A PRE all of a refresh closes R's row, so the count starts again at the next ACT of that row.
+      opened = -1;
+      first_read = -1;
+      open_row = -1;
+      passed = 0;
+      after = 0;
+      restarts = 0;
+      crossed = 1'b0;
+      foreach (u_ddr2.command_log[i]) begin
+        command_record_t command;
+        command = u_ddr2.command_log[i];
+        if (!crossed && command.cycle > oldest_from) begin
+          crossed = 1'b1;
+          if (open_row == 76)
+            opened = oldest_from;
+        end
+        if (first_read >= 0) begin
+          if (command.op == DRAM_WR && command.bank == 1 && (command.addr >> 5) < 24 && ((command.addr >> 3) & 3) == 0)
+            after++;
+          continue;
+        end
+        case (command.op)
+          DRAM_ACT: begin
+            if (command.bank == 0) begin
+              open_row = command.addr;
+              if (crossed && command.addr == 76 && opened < 0)
+                opened = command.cycle;
+            end
+          end
+          DRAM_PRE: begin
+            if (command.bank == 0) begin
+              if (opened >= 0)
+                bench_error($sformatf("PRE to bank 0 at cycle %0d, after the oldest read's row opened at cycle %0d and before its first RD",
+                                      command.cycle, opened));
+              open_row = -1;
+              opened = -1;
+            end
+          end
+          DRAM_PREA: begin
+            open_row = -1;
+            if (opened >= 0) begin
+              restarts++;
+              if (command.cycle - opened > 32)
+                bench_error($sformatf("oldest read's row open for %0d cycles from cycle %0d without its first RD, until a refresh closed it",
+                                      command.cycle - opened, opened));
+            end
+            opened = -1;
+          end
+          DRAM_RD: begin
+            if (crossed && command.bank == 0 && open_row == 76 && (command.addr >> 5) == 5 && ((command.addr >> 3) & 3) == 0)
+              first_read = command.cycle;
+          end
+          DRAM_WR: begin
+            if (crossed && command.bank == 1 && (command.addr >> 5) < 24 && ((command.addr >> 3) & 3) == 0)
+              passed++;
+          end
+          default: ;
+        endcase
+      end
+      if (first_read < 0) begin
+        bench_error("the oldest read never issued its first RD after it became the oldest");
+      end else if (opened < 0) begin
+        bench_error("no ACT of the oldest read's row came before its first RD");
+      end else begin
+        step($sformatf("oldest read: first RD %0d cycles after its row opened, %0d bank-1 writes started before it and %0d after, %0d refreshes between",
+                       first_read - opened, passed, after, restarts));
+        if (first_read - opened > 32)
+          bench_error($sformatf("oldest read waited %0d cycles from its ACT to its first RD, more than 32", first_read - opened));
+        if (after == 0)
+          bench_error("the oldest read issued only after every younger bank-1 write had started");
+      end
+    end
+    check_registers("read starvation sequence");
+  endtask
+
+  // after the ACT for the oldest request, no PRE to its bank before its first burst
+  task automatic oldest_row_check(logic [21:0] blocks[$], string what);
+    bit     started[$];
+    int     watched[8];
+    int     open_row[8];
+    int     acts;
+    if (accept_cycles.size() != blocks.size()) begin
+      bench_error($sformatf("%s: %0d requests accepted, %0d sent", what, accept_cycles.size(), blocks.size()));
+      return;
+    end
+    foreach (blocks[i])
+      started.push_back(1'b0);
+    for (int b = 0; b < 8; b++) begin
+      watched[b] = -1;
+      open_row[b] = -1;
+    end
+    acts = 0;
+    foreach (u_ddr2.command_log[i]) begin
+      command_record_t command;
+      command = u_ddr2.command_log[i];
+      case (command.op)
+        DRAM_ACT: begin
+          open_row[command.bank] = command.addr;
+          watched[command.bank] = -1;
+          for (int j = 0; j < blocks.size(); j++) begin
+            if (!started[j] && accept_cycles[j] < command.cycle) begin
+              if (block_bank(blocks[j]) == command.bank && block_row(blocks[j]) == command.addr) begin
+                watched[command.bank] = j;
+                acts++;
+              end
+              break;
+            end
+          end
+        end
+        DRAM_RD, DRAM_WR: begin
+          if (((command.addr >> 3) & 3) == 0) begin
+            logic [21:0] block;
+            block = block_address(open_row[command.bank], command.bank, command.addr >> 5);
+            for (int j = 0; j < blocks.size(); j++) begin
+              if (!started[j] && blocks[j] == block) begin
+                started[j] = 1'b1;
+                if (watched[command.bank] == j)
+                  watched[command.bank] = -1;
+                break;
+              end
+            end
+          end
+        end
+        DRAM_PRE: begin
+          if (watched[command.bank] >= 0)
+            bench_error($sformatf("%s: PRE to bank %0d at cycle %0d after the ACT for the oldest request (block 0x%06h) and before its first burst",
+                                  what, command.bank, command.cycle, blocks[watched[command.bank]]));
+          watched[command.bank] = -1;
+          open_row[command.bank] = -1;
+        end
+        DRAM_PREA: begin
+          for (int b = 0; b < 8; b++) begin
+            watched[b] = -1;
+            open_row[b] = -1;
+          end
+        end
+        default: ;
+      endcase
+    end
+    foreach (started[j])
+      if (!started[j])
+        bench_error($sformatf("%s: block 0x%06h never issued its first burst", what, blocks[j]));
+    step($sformatf("%s: %0d ACTs for the oldest request checked", what, acts));
+  endtask
+
+  // lowest t_rcd and t_ras, two rows of one bank in turn
+  task automatic short_tras_steps();
+    timing_t     saved;
+    timing_t     timing;
+    logic [31:0] value;
+    logic [21:0] blocks[$];
+
+    step("t_ras written as 1 is stored as 2");
+    saved = timing_loaded;
+    timing = timing_default();
+    timing.t_refi = saved.t_refi;
+    timing.t_rcd = 1;
+    timing.t_ras = 1;
+    reg_write(REG_TIMING0, timing_register(timing, 0));
+    reg_read(REG_TIMING0, value);
+    if (value[20:16] !== 5'd2 || value[3:0] !== 4'd1)
+      bench_error($sformatf("TIMING0 reads 0x%08h after t_ras 1 and t_rcd 1, expected t_ras 2 and t_rcd 1", value));
+    timing.t_ras = 2;
+    reload_timing(timing);
+    host_settings(1'b1, 0, 0, 100);
+
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0)
+        step("t_rcd 1, t_ras 2: writes to two rows of bank 3 in turn");
+      else
+        step("t_rcd 1, t_ras 2: reads to two rows of bank 3 in turn");
+      blocks.delete();
+      for (int i = 0; i < 32; i++)
+        blocks.push_back(block_address(80 + i % 2, 3, i / 2 + (round == 0 ? 0 : 16 * (round - 1))));
+      if (round == 0) begin
+        for (int i = 0; i < 32; i++)
+          blocks.push_back(block_address(80 + i % 2, 3, 16 + i / 2));
+      end
+      // start from a refresh, so that every bank is closed when the record begins
+      wait_refresh(2000);
+      u_ddr2.command_log.delete();
+      accept_cycles.delete();
+      u_ddr2.log_commands = 1'b1;
+      accept_log_on = 1'b1;
+      foreach (blocks[i]) begin
+        if (round == 0)
+          push_write(blocks[i], 8'(i));
+        else
+          push_read(blocks[i], 8'(i));
+        if (round == 2 && i % 4 == 3)
+          cycles(random_range(random_state, 4, 30));
+      end
+      quiesce(6000, "two rows in turn");
+      u_ddr2.log_commands = 1'b0;
+      accept_log_on = 1'b0;
+      oldest_row_check(blocks, $sformatf("round %0d", round));
+    end
+    reload_timing(saved);
+    check_registers("short t_ras");
+  endtask
+
+  // a new write into the slot of a write whose last words are still leaving
+  task automatic slot_reuse_steps();
+    timing_t     saved;
+    timing_t     timing;
+    logic [21:0] blocks[$];
+
+    saved = timing_loaded;
+    timing = timing_default();
+    timing.t_refi = saved.t_refi;
+    timing.t_wr = 15;
+    timing.wdl = 15;
+    reload_timing(timing);
+    host_settings(1'b1, 0, 0, 100);
+    lanes_streaming();
+    for (int round = 0; round < 3; round++) begin
+      step($sformatf("t_wr 15, wdl 15: 48 writes into a full queue, round %0d", round));
+      blocks.delete();
+      for (int i = 0; i < 48; i++)
+        blocks.push_back(block_address(90 + round, i % 3, i / 3));
+      foreach (blocks[i])
+        push_write(blocks[i], 8'(i));
+      quiesce(8000, "writes into a full queue");
+      foreach (blocks[i])
+        push_read(blocks[i], 8'(i % 8));
+      quiesce(8000, "reads of the slot-reuse writes");
+    end
+    reload_timing(saved);
+    lanes_streaming();
+    check_registers("slot reuse");
+  endtask
+
+  // the fifth ACT against t_faw, with the second ACT at every distance from the first
+  task automatic faw_steps();
+    timing_t saved;
+    timing_t timing;
+
+    saved = timing_loaded;
+    timing = timing_default();
+    timing.t_refi = saved.t_refi;
+    timing.t_faw = 20;
+    timing.t_rrd = 1;
+    reload_timing(timing);
+    host_settings(1'b1, 0, 0, 100);
+    for (int b = 0; b < 5; b++)
+      push_write(block_address(95, b, b), 8'd1);
+    quiesce(2000, "t_faw set-up");
+    step("t_faw 20: one ACT, then four row misses in other banks 0 to 23 cycles later");
+    for (int gap = 0; gap < 24; gap++) begin
+      wait_refresh(2000);
+      cycles(timing.t_rfc + 24);
+      push_read(block_address(95, 0, 0), 8'd40);
+      cycles(gap);
+      for (int b = 1; b < 5; b++)
+        push_read(block_address(95, b, b), 8'(40 + b));
+      quiesce(2000, "t_faw group");
+    end
+    reload_timing(saved);
+    check_registers("t_faw");
+  endtask
+
+  // rows one address bit apart in every bank, each asked for while the other is open
+  // The second request enters the queue only after one to three reads have used the open row, so that it
+  // meets the row as the bank keeps it and not as the ACT announced it.
+  task automatic open_rows_steps();
+    host_settings(1'b1, 0, 0, 100);
+    for (int bank = 0; bank < 8; bank++) begin
+      int row;
+      row = 300 + 601 * bank;
+      step($sformatf("bank %0d: row %0d open, then each row one bit away", bank, row));
+      for (int i = 0; i < 3; i++)
+        push_write(block_address(row, bank, 20 + i), 8'd1);
+      for (int k = 0; k < 14; k++)
+        push_write(block_address(row ^ (1 << k), bank, k), 8'd1);
+      quiesce(4000, "open-row set-up");
+      for (int k = 0; k < 14; k++) begin
+        for (int uses = 1; uses <= 3; uses++) begin
+          for (int i = 0; i < uses; i++)
+            push_read(block_address(row, bank, 20 + i), 8'(60 + i));
+          quiesce(1000, "reads of the open row");
+          push_read(block_address(row ^ (1 << k), bank, k), 8'(64 + k));
+          quiesce(1000, "read one row bit away");
+        end
+      end
+    end
+    check_registers("open rows");
+  endtask
+
+  // capture mode: scan_mode high and scan_en low, every clock from scan_clk
+  task automatic capture_switch(bit capture);
+    rst_apb_n = 1'b0;
+    irq_enable_value = 6'h3F;
+    core_reset_assert();
+    @(negedge core_clk);
+    capture_mode = capture;
+    scan_mode = capture;
+    #(100.0);
+    rst_core_n = 1'b1;
+    rst_apb_n = 1'b1;
+    apb_cycles(6);
+  endtask
+
+  task automatic capture_lanes();
+    // The lanes are sampled on scan_clk, so their edges sit on the core clock's.
+    u_ddr2.set_lanes(period_ns, period_ns, period_ns, 2);
+    u_ddr2.lane_offset_ns = '{0.0, 0.0, 0.0};
+    u_ddr2.read_latency = random_range(random_state, timing_loaded.wdl + 2, 18);
+  endtask
+
+  task automatic capture_steps();
+    logic [21:0] blocks[$];
+    int          errors_before;
+
+    host_settings(1'b1, 0, 0, 100);
+    quiesce(4000, "traffic before capture mode");
+    step("capture mode: scan_mode 1, scan_en 0, core_clk and apb_clk stopped, scan_clk running");
+    capture_switch(1'b1);
+    errors_before = errors;
+    reg_expect(REG_ID, ID_VALUE, "ID on scan_clk");
+    if (errors == errors_before) begin
+      reg_write(REG_IRQ_ENABLE, 32'h15);
+      reg_expect(REG_IRQ_ENABLE, 32'h15, "IRQ_ENABLE on scan_clk");
+      reg_write(REG_IRQ_ENABLE, 32'h3F);
+      for (int epoch = 0; epoch < 2; epoch++) begin
+        if (epoch == 1) begin
+          step("rst_core_n alone in capture mode, lanes cleared and released with it");
+          core_reset(100.0);
+          apb_cycles(6);
+        end
+        bring_up(timing_default());
+        capture_lanes();
+        blocks.delete();
+        for (int i = 0; i < 16; i++) begin
+          blocks.push_back(block_address(110 + epoch, i % 8, i));
+          push_write(blocks[i], 8'd1);
+        end
+        foreach (blocks[i])
+          push_read(blocks[i], 8'(i));
+        quiesce(4000, "reads in capture mode");
+        check_registers("capture mode");
+      end
+    end
+    step("back to functional mode");
+    capture_switch(1'b0);
+    bring_up(timing_default());
+    lanes_streaming();
+    traffic_run(30, traffic_default());
+    quiesce(4000, "traffic after capture mode");
+    check_registers("after capture mode");
+  endtask
+
+  // each new sequence alone
+  task automatic test_alone(string name);
+    bring_up(timing_default());
+    host_settings(1'b1, 0, 0, 100);
+    lanes_streaming();
+    case (name)
+      "starve":      starve_steps();
+      "starve_read": starve_read_steps();
+      "short_tras":  short_tras_steps();
+      "slot_reuse":  slot_reuse_steps();
+      "faw":         faw_steps();
+      "open_rows":   open_rows_steps();
+      default:       capture_steps();
+    endcase
   endtask
 
   // short run for a random start state
@@ -1826,6 +2437,8 @@ module tb_dmc;
       "reset_transfer": test_reset_transfer();
       "random":         test_random();
       "reset_random":   test_reset_random();
+      "starve", "starve_read", "short_tras", "slot_reuse", "faw", "open_rows", "capture":
+                        test_alone(test_name);
       default:          bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

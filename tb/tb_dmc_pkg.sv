@@ -74,6 +74,14 @@ package tb_dmc_pkg;
     realtime last_sample;
   } group_done_t;
 
+  // one command on the pins, as the device model decoded it
+  typedef struct {
+    longint   cycle;
+    dram_op_t op;
+    int       bank;
+    int       addr;
+  } command_record_t;
+
   // one host word of write data as the PHY bus carried it
   typedef struct {
     int          serial;
