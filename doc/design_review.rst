@@ -150,8 +150,11 @@ are the bench runs (``+test=NAME``) and the project's scripts.
      - While the oldest request hits the open row of its bank, no younger
        request precharges that bank.
      - Pick model (``make model``, and ``make -C model model-fault`` shows the
-       starvation without the rule). A bench test of this exact sequence is
-       still to be written.
+       starvation without the rule). The bench repeats the sequence in
+       ``test=order`` (alone as ``+test=starve``). It also found that the
+       bus turnaround let the same read stream starve W, which the model
+       leaves out; younger requests of the other direction now wait for a
+       ready oldest row hit.
    * - P1
      - Idle (refresh only, lane clocks stopped) left 2,676 flops on the
        ungated core root, mostly the queue's age matrix, pair flags and bank

@@ -346,6 +346,10 @@ Ordering
        bursts; ACT and PRE to other banks may fall between them. When the
        oldest request, or a due refresh, needs a PRE in a bank, no younger
        request starts its first burst in that bank.
+   * - Bus direction
+     - While the oldest request is ready and hits the open row of its bank,
+       no younger request of the other direction (a read behind an oldest
+       write, or a write behind an oldest read) starts its first burst.
    * - The write buffer
      - 32 write requests can hold data. A request is accepted only when the
        queue and the write buffer each have room for it.
@@ -474,6 +478,13 @@ When the oldest request is a write still waiting for its data and needs a PRE,
 younger requests to that bank wait for the host's write data. While the oldest
 request hits the open row of its bank, no younger request precharges that
 bank. The host must deliver write data without waiting for read data.
+
+A stream of younger requests in one direction would otherwise keep the bus
+turnaround (``t_rtw`` or ``t_wtr``) from ever passing for an oldest request
+of the other direction. Once the oldest request is ready, its first burst is
+on the pins at most 32 cycles after the ACT of its row, for timing values
+where ``t_rcd``, ``t_rtw`` and ``t_wtr`` are each at most 8, unless a refresh
+falls due in between.
 
 Refresh falls due every ``t_refi`` cycles, counted from the previous due point
 so that refreshes do not drift. The first refresh falls due in the first cycle

@@ -186,6 +186,11 @@ rumur's liveness, which could only say that completion is reachable and took
 longer than the state search itself. Neither model has the lanes, the
 SEC-DED code, the formatter or the APB registers.
 
+Because the pick model has no bus turnaround, it cannot show an oldest request
+starved by a stream of younger requests of the other direction. The bench
+found that case, and the rule against it (the specification's row "Bus
+direction") is checked by the bench alone.
+
 Properties
 ----------
 
@@ -323,13 +328,19 @@ wait reached 24 in this loop after 4.8 million states. The check
 The fix is the rule in decision D1: while the oldest entry hits the open row of
 its bank, no younger entry precharges that bank.
 
-Bench test: write W to a block in bank 0, row A, with its eight words held
-back about 10 cycles. Right after it, a read R to bank 0, row B. Then a
-sustained stream of reads to bank 1, all row hits with different IDs, at
-least 200 requests, with ``host_rd_ready`` held at 1. Expected: from the ACT of
-row A that follows W's last word, the pins show no PRE to bank 0 (other than
-a refresh's PRE all) before W's first WR, and W's first WR comes within the
-bound that the specification gives for the oldest request.
+Bench test: ``test=order`` ends with this sequence, and ``+test=starve`` runs
+it alone. W goes to bank 0, row A (row 70), with its eight words held back 10,
+14, 19 and 25 cycles in four attempts, while row B of R is open. Right after W
+comes a read R to bank 0, row B, then 240 reads to bank 1, all row hits with
+different IDs, with ``host_rd_ready`` held at 1. Expected: from the ACT of row
+A that follows W's last word, the pins show no PRE to bank 0 before W's first
+WR, W's first WR comes within 32 cycles of that ACT, and younger bank-1 reads
+are still waiting when it comes, within the specification's bound for the
+oldest request (32 cycles from the ACT of its row). ``+test=starve_read`` is
+the mirror case, an oldest read behind a stream of row-hit writes to bank 1,
+with the same expectations for its first RD. A refresh's PRE all closes
+row A, and the count then starts again at the next ACT of row A, but the time
+that row A was open before it is held to the same 32 cycles.
 
 C2. Row-hit write stream against an older row miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,10 +352,11 @@ bank can never be precharged. The pick model repeats this every four cycles;
 with a limit of 40 the wait reached 40 after 13.9 million states and 585 s.
 This confirms the rule, and ``pick_bank_held`` keeps the case.
 
-Bench test: the design review's test for row 4. A read R to bank 0, row B,
-then a sustained stream of row-hit writes to bank 0, row A, and a refresh
-falling due during the stream. Expected: R's first RD and the REF each come
-within the bounds of the specification.
+Bench test: ``test=refresh``, the design review's test for row 4. Reads to
+bank 0, row 7, each behind a sustained stream of row-hit writes to bank 0,
+row 2, with refreshes falling due during the stream. Expected: each read
+returns within the wait that the test allows, and every REF comes within the
+32 cycles of the specification.
 
 C3. Same-ID reads out of order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,10 +366,11 @@ arrived, a read of X with ID 0, and a read of block Y in bank 1 with ID 0 let
 the read of Y issue first, within a few thousand states. This is the case of the design
 review, row 1, and ``pick_same_id`` keeps it.
 
-Bench test: the design review's ``order`` test. A write to X with its words
-held back, a read of X with ID 7, then a read of Y with ID 7 to another bank
-that is a row hit. Expected: the read of X returns before the read of Y, and
-with 32 younger ID-7 row hits the block does not stall.
+Bench test: ``test=order``, the design review's test for row 1. A write to X
+with its words held back, a read of X with ID 7, then 32 reads with ID 7 that
+are row hits in another bank. Expected: no ID-7 read returns before the read
+of X, and all 33 return once the words arrive, also with the read data held
+back at first.
 
 C4. Stale row-hit flag and a short tRAS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,12 +383,14 @@ stale cycle, and the model shows no wrong command in it. The default
 ``t_ras`` is 4, and a value of 1 is below every DDR2 part, but the pick relies
 on the bound as well as the DRAM does (decision D6).
 
-Bench test: with ``t_rcd`` and ``t_ras`` at the lowest values that the
-specification allows, run reads to one bank that alternate between two rows,
-several queued at a time. Expected: after the ACT for the oldest request, no
-PRE reaches that bank before the oldest request's first RD. A register test
-writes ``t_ras`` = 1 and checks the outcome that the specification gives for a
-value below its lowest.
+Bench test: ``test=order`` ends with it, and ``+test=short_tras`` runs it
+alone. It first writes ``TIMING0`` with ``t_ras`` = 1 and ``t_rcd`` = 1 and
+expects them to read back as 2, the stored minimum, and 1. With ``t_rcd`` = 1
+and ``t_ras`` = 2 loaded, 64 writes and then twice 32 reads go to rows 80 and 81
+of bank 3 in turn, queued all at once or four at a time, each round starting
+right after a refresh. Expected: after every ACT for the oldest request, no PRE
+reaches that bank before the oldest request's first burst, and every request
+issues.
 
 C5. Write-buffer slot reused before its data has left
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,10 +400,11 @@ entry and write its first word into the same write-buffer slot before the
 formatter has read the old write's last word. The message model shows it within
 a few tens of thousands of states (``messages_slot_reuse``). The fix is decision D8.
 
-Bench test: fill the queue with writes, and present a new write request and
-its eight words in the cycles right after the last WR of the write that last
-freed an entry, with ``t_wr`` and the write-data latency at their largest.
-Expected: both writes read back with their own data and status ok.
+Bench test: ``test=random`` ends with it, and ``+test=slot_reuse`` runs it
+alone. With ``t_wr`` and ``wdl`` at 15, three rounds of 48 writes to three banks
+go into the queue of 28 entries, so that each new write request and its eight
+words follow right after the last WR of the write that freed an entry.
+Expected: every write reads back with its own data and status ok.
 
 Decisions
 ---------

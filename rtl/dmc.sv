@@ -313,6 +313,8 @@ module dmc #(
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_older;
   logic [7:0]                              oldest_miss_bank;
   logic [7:0]                              ready_hit_bank;
+  logic                                    oldest_hit_write;
+  logic                                    oldest_hit_read;
   logic [QUEUE_DEPTH-1:0][21:0]            entry_block;
   logic [QUEUE_DEPTH-1:0][7:0]             entry_id;
   logic [QUEUE_DEPTH-1:0][7:0]             entry_crc;
@@ -359,6 +361,8 @@ module dmc #(
     .entry_older      (entry_older),
     .oldest_miss_bank (oldest_miss_bank),
     .ready_hit_bank   (ready_hit_bank),
+    .oldest_hit_write (oldest_hit_write),
+    .oldest_hit_read  (oldest_hit_read),
     .entry_block      (entry_block),
     .entry_id         (entry_id),
     .entry_crc        (entry_crc),
@@ -392,6 +396,8 @@ module dmc #(
     .entry_older      (entry_older),
     .oldest_miss_bank (oldest_miss_bank),
     .ready_hit_bank   (ready_hit_bank),
+    .oldest_hit_write (oldest_hit_write),
+    .oldest_hit_read  (oldest_hit_read),
     .entry_block      (entry_block),
     .entry_id         (entry_id),
     .entry_crc        (entry_crc),

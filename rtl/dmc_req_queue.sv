@@ -52,6 +52,8 @@ module dmc_req_queue #(
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_older,
   output logic [7:0]                              oldest_miss_bank,
   output logic [7:0]                              ready_hit_bank,
+  output logic                                    oldest_hit_write,
+  output logic                                    oldest_hit_read,
   output logic [QUEUE_DEPTH-1:0][21:0]            entry_block,
   output logic [QUEUE_DEPTH-1:0][7:0]             entry_id,
   output logic [QUEUE_DEPTH-1:0][7:0]             entry_crc,
@@ -106,6 +108,8 @@ module dmc_req_queue #(
   logic [DEPTH-1:0][DEPTH-1:0] conflict;
   logic [7:0]              oldest_miss_q;
   logic [7:0]              ready_hit_q;
+  logic                    oldest_hit_write_q;
+  logic                    oldest_hit_read_q;
 
   logic [COUNT_W-1:0]      count_q;
   logic [COUNT_W-1:0]      count_d;
@@ -327,6 +331,19 @@ module dmc_req_queue #(
     end
   end
 
+  // Flag an oldest entry that hits its row and waits for the bus to turn
+  // Younger bursts of the other direction then hold back, because a steady stream of them keeps the
+  // turnaround time from ever passing.
+  always_ff @(posedge clk_flags or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_hit_write_q <= 1'b0;
+      oldest_hit_read_q  <= 1'b0;
+    end else begin
+      oldest_hit_write_q <= |(oldest_d & ready_nofree & row_hit_d & write_q);
+      oldest_hit_read_q  <= |(oldest_d & ready_nofree & row_hit_d & ~write_q);
+    end
+  end
+
   // Count the entries
   // A freed entry is subtracted one cycle late, and a request is counted before its CRC is known.
   // Both keep the count on the safe side, and a failing request stops the port anyway.
@@ -390,6 +407,8 @@ module dmc_req_queue #(
   assign entry_older      = older;
   assign oldest_miss_bank = oldest_miss_q;
   assign ready_hit_bank   = ready_hit_q;
+  assign oldest_hit_write = oldest_hit_write_q;
+  assign oldest_hit_read  = oldest_hit_read_q;
   assign entry_block      = addr_q;
   assign entry_id         = id_q;
   assign entry_crc        = crc_q;

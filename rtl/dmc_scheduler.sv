@@ -36,6 +36,8 @@ module dmc_scheduler
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] entry_older,
   input  logic [7:0]                              oldest_miss_bank,
   input  logic [7:0]                              ready_hit_bank,
+  input  logic                                    oldest_hit_write,
+  input  logic                                    oldest_hit_read,
   input  logic [QUEUE_DEPTH-1:0][21:0]            entry_block,
   input  logic [QUEUE_DEPTH-1:0][7:0]             entry_id,
   input  logic [QUEUE_DEPTH-1:0][7:0]             entry_crc,
@@ -116,6 +118,8 @@ module dmc_scheduler
   logic [7:0]             pre_young_ok;
   logic [7:0]             rd_first_ok;
   logic [7:0]             wr_first_ok;
+  logic [7:0]             rd_young_ok;
+  logic [7:0]             wr_young_ok;
   logic [DEPTH-1:0]       allow_act;
   logic [DEPTH-1:0]       allow_pre;
   logic [DEPTH-1:0]       allow_col;
@@ -359,6 +363,8 @@ module dmc_scheduler
   assign pre_young_ok = pre_ok & ~ready_hit_bank;
   assign rd_first_ok  = can_access & ~row_event & ~oldest_miss_bank & {8{rd_first_go_q}};
   assign wr_first_ok  = can_access & ~row_event & ~oldest_miss_bank & {8{wr_first_go_q}};
+  assign rd_young_ok  = rd_first_ok & {8{!oldest_hit_write}};
+  assign wr_young_ok  = wr_first_ok & {8{!oldest_hit_read}};
 
   // Find the next command of each entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -370,7 +376,8 @@ module dmc_scheduler
     assign candidate   = entry_ready[i] && !active_q[i];
     assign act_bank_ok = entry_oldest[i] ? act_ok : act_young_ok;
     assign pre_bank_ok = (entry_oldest[i] ? pre_ok : pre_young_ok) & {8{!entry_row_hit[i]}};
-    assign col_bank_ok = (entry_write[i] ? wr_first_ok : rd_first_ok) & {8{entry_row_hit[i]}};
+    assign col_bank_ok = (entry_write[i] ? (entry_oldest[i] ? wr_first_ok : wr_young_ok)
+                                         : (entry_oldest[i] ? rd_first_ok : rd_young_ok)) & {8{entry_row_hit[i]}};
 
     assign allow_act[i] = candidate && (|(entry_bank[i] & act_bank_ok));
     assign allow_pre[i] = candidate && (|(entry_bank[i] & pre_bank_ok));

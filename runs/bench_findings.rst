@@ -27,3 +27,215 @@ The ordering model found that the oldest entry could be starved by younger
 precharges of the row it had just opened. The specification now forbids that;
 the RTL's rule that a younger entry may precharge a bank only when no ready
 entry hits its open row already covered it.
+
+Oldest request starved by a stream of the other direction (fixed)
+-----------------------------------------------------------------
+
+The starvation sequence of the ordering model (``test=order``, also
+``+test=starve``) failed on the RTL of commit ``da79557``, and the failure was
+not the one the model found. The rule against younger precharges holds, since no PRE reaches
+bank 0 while the held write W hits row 70. W still did not issue. Its first WR
+needs ``t_rtw`` (3 cycles) after the last RD, while the bank-1 reads issue an
+RD every 2 cycles and the next read starts its first burst 2 cycles after the
+previous one's last, so W was never ready in a cycle where a first burst may
+start. Only the next refresh ended the pattern. From ``test=order +seed=3``:
+
+.. code-block:: text
+
+   149456.3 ns BENCH ERROR held write's row open for 103 cycles from cycle 9865 without its first WR, until a refresh closed it
+   149456.3 ns order: held write: first WR 2 cycles after its row opened, 14 bank-1 reads started before it and 225 after, 1 refreshes between
+   230681.3 ns BENCH ERROR held write's row open for 145 cycles from cycle 16377 without its first WR, until a refresh closed it
+
+The command record of the first attempt of ``+test=starve +seed=3`` shows the
+pattern (cycle, command, bank, row or column):
+
+.. code-block:: text
+
+   696 ACT bank 0 row 70
+   697 RD  bank 1 col 64
+   699 RD  bank 1 col 72
+   ...  an RD to bank 1 every 2 cycles
+   765 RD  bank 1 col 336
+
+The wait was bounded by the refresh interval (``t_refi`` up to 4095), not by
+anything in the pick, so "no request waits forever" held only through refresh.
+The pick model leaves out ``t_rtw`` and ``t_wtr``, which is why its 15-cycle
+bound did not show this. Sign-off's bench check failed on this run alone (19 of
+20 items, ``fail run/test=order,seed=3``), and the mutation check, which needs
+every run to pass first, could not run.
+
+The fix keeps younger first bursts of the other direction back while the
+oldest request is ready and hits its open row. The queue registers two flags
+for this (``oldest_hit_write`` and ``oldest_hit_read``), and the specification
+now states the rule (row "Bus direction") and a bound of 32 cycles from the ACT
+of the oldest request's row. On the fixed RTL the held write's first WR comes 4
+to 8 cycles after its row opened, with younger bank-1 reads still waiting:
+
+.. code-block:: text
+
+   order: held write: first WR 8 cycles after its row opened, 2 bank-1 reads started before it and 237 after, 0 refreshes between
+   order: held write: first WR 4 cycles after its row opened, 1 bank-1 reads started before it and 237 after, 0 refreshes between
+
+The mirror case now has a sequence of its own, which ends ``test=order`` after
+the ``t_ras`` minimum (also ``+test=starve_read``). An oldest read R to row 76
+of bank 0, where row 77 is open, follows two, three, five or eight older
+writes to row 78 of bank 1. R is sent only once the first older write has its
+data, so the bus carries writes when R becomes the oldest. A younger read of
+row 77 and 96 row-hit writes to bank 1 follow, and the host sends each write's
+data as soon as it presents the request. The check counts from the later of
+R's ACT and the last WR of the older writes. It expects R's first RD within 32
+cycles, no PRE to bank 0 before it, and younger bank-1 writes still waiting
+when it issues. On the current RTL the first RD came 4 cycles (``t_wtr``) after
+the last older WR in three attempts, and 9 cycles after the later of the two
+in the fourth, where one younger write had started first (the queue's flag is
+a cycle late). Seeds 1 to 6 gave
+the same figures, and ``+test=starve`` passes for them too. No refresh fell
+into that wait, so the restart at a PRE all was exercised only on the broken
+copy. With ``wr_young_ok`` reduced to ``wr_first_ok`` in a copy
+(``bench-fault-starve_read_rule``), the write stream held R off until the next
+refresh in every attempt and every seed. ``test=order +seed=3`` then fails on
+four such errors and on nothing else. From ``+test=starve_read +seed=3``:
+
+.. code-block:: text
+
+   15981.3 ns BENCH ERROR oldest read's row open for 189 cycles from cycle 425 without its first RD, until a refresh closed it
+   15981.3 ns starve_read: oldest read: first RD 2 cycles after its row opened, 23 bank-1 writes started before it and 73 after, 1 refreshes between
+   27718.8 ns BENCH ERROR oldest read's row open for 181 cycles from cycle 1364 without its first RD, until a refresh closed it
+   39656.3 ns BENCH ERROR oldest read's row open for 165 cycles from cycle 2319 without its first RD, until a refresh closed it
+   51906.3 ns BENCH ERROR oldest read's row open for 114 cycles from cycle 3302 without its first RD, until a refresh closed it
+
+Surviving mutants
+-----------------
+
+Five mutants survived the mutation run. Four of them, and the same stuck
+input at the APB clock multiplexer, are now caught by checks against the
+specification, each shown failing on a copy of the RTL with the mutant applied
+by ``sed`` (``make -f tb/bench.mk bench-faults``, copies under
+``$(BENCH_DIR)/fault/``). The fifth changes nothing at the ports while the
+timing copy is legal. Every run passes on the real RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - Mutant
+     - What it breaks at the ports
+     - Check
+     - On the broken copy
+   * - ``scan_clk`` stuck at 1 at pin A1 of ``u_lane_clk_mux1.u_mux`` (reported
+       under the net name ``u_apb_clk_mux.clk_scan``)
+     - Lane 1 has no clock in capture mode, so no read returns.
+     - Capture mode in ``test=reset`` (also ``+test=capture``)
+     - ``reads in capture mode: traffic did not drain in 4000 cycles``
+   * - The same stuck input at the APB clock multiplexer
+     - No APB transfer ends in capture mode.
+     - The same
+     - ``APB: no pready``
+   * - ``rst_core_n`` inverted for lane 2 in scan mode
+     - Lane 2 is held in reset while ``rst_core_n`` is high, so no read returns.
+     - The same
+     - ``reads in capture mode: traffic did not drain``
+   * - Bit 2 of bank 7's row record inverted on each edge that keeps it
+     - A request to the row one bit away is taken for a row hit and reads the
+       open row.
+     - Rows one bit apart in every bank, ``test=fault`` (also
+       ``+test=open_rows``)
+     - see the table below
+   * - Bit 2 of the newest ``t_faw`` count inverted
+     - The fifth ACT can come up to 4 cycles early.
+     - ``t_faw`` = 20 with the second ACT 0 to 23 cycles after the first,
+       ``test=random`` (also ``+test=faw``)
+     - see the table below
+   * - Bank 6's ``row_event`` stuck at 0 in the precharge permission
+     - Nothing while ``t_ras`` is at least 2, because ``can_precharge`` is then
+       0 in every cycle after an ACT or PRE.
+     - The ``t_ras`` minimum in ``test=order`` (also ``+test=short_tras``)
+     - passes, as expected
+
+The last mutant guards the case of ``t_ras`` = 1, which the register map does
+not let through. The check that belongs to it is the stored minimum: with the
+minimum of ``TIMING0.t_ras`` lowered to 1 in a copy, ``test=order`` fails with
+``TIMING0 reads 0x05010201 after t_ras 1 and t_rcd 1``. The mutant stays a
+survivor, which the bars allow.
+
+In capture mode ``scan_mode`` is 1, ``scan_en`` is 0, ``core_clk`` and
+``apb_clk`` are held low, and ``scan_clk`` carries the edges of the core clock,
+so that the host, PHY and lane models keep their timing. The test reads ``ID``
+and writes ``IRQ_ENABLE`` on ``scan_clk``, initializes the DRAM through
+``CMD``, writes and reads back 16 blocks, applies ``rst_core_n`` alone and does
+it again, then returns to functional mode under both resets.
+
+Rules shown failing on broken copies
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``bench-fault-NAME``)
+     - Change to the copy
+     - Run
+     - Result
+   * - ``starve_rule``
+     - ``pre_young_ok`` without ``~ready_hit_bank`` (decision D1 undone)
+     - ``test=order +seed=3``
+     - ``PRE to bank 0 at cycle 9960, after the held write's row opened at
+       cycle 9956 and before its first WR``, 14 times
+   * - ``tras_clamp``
+     - lowest stored ``t_ras`` of 1
+     - ``test=order +seed=3``
+     - ``TIMING0 reads 0x05010201 after t_ras 1 and t_rcd 1``
+   * - ``lane1_scan``
+     - ``u_lane_clk_mux1`` scan input tied to 1
+     - ``test=reset +seed=7``
+     - ``reads in capture mode: traffic did not drain in 4000 cycles (0 at
+       the host, 0 queued, 16 returning, 0 words owed)``
+   * - ``apb_scan``
+     - ``u_apb_clk_mux`` scan input tied to 1
+     - ``test=reset +seed=7``
+     - ``APB: no pready for read 0x000 after 2001 cycles``
+   * - ``lane2_reset``
+     - lane 2 reset from ``~rst_core_n`` in scan mode
+     - ``test=reset +seed=7``
+     - ``reads in capture mode: traffic did not drain in 4000 cycles``
+   * - ``bank7_row``
+     - bank 7 flips bit 2 of its row record on every edge that keeps it
+     - ``test=fault +seed=8``
+     - ``RD of block 0x119be2 at the DRAM with no such request waiting``
+   * - ``faw_window``
+     - bit 2 of the newest ``t_faw`` count inverted before the decrement
+     - ``test=random +seed=11``
+     - ``DRAM: t_faw (first to fifth ACT) violated, 17 cycles against 20``
+   * - ``starve_read_rule``
+     - ``wr_young_ok`` without ``!oldest_hit_read`` (the turnaround rule undone
+       for writes)
+     - ``+test=starve_read +seed=3``
+     - ``oldest read's row open for 189 cycles from cycle 425 without its first
+       RD, until a refresh closed it``, 4 times
+   * - (by hand)
+     - bank 6's ``row_event`` held at 0 in ``pre_ok``
+     - ``test=order``, ``+test=short_tras``, ``test=random``, ``test=refresh``
+     - on the RTL before the turnaround rule, ``test=order`` showed only the
+       four errors of that finding, and the others passed
+
+The slot-reuse sequence passes also on a copy whose write-buffer slot is freed
+at the last WR rather than after its last word has been read out
+(``release_valid = wr_issue_valid && wr_issue_last``, ``+test=slot_reuse
++seed=11``: 144 writes and reads, no error). The queue entry and the slot are
+separate in the RTL, and a new write's words seem to reach the slot no sooner
+than the old words leave it, even at ``wdl`` = 15; that margin was not
+measured. The test therefore guards decision D8 only as far as this latency
+allows.
+
+The first version of the open-row test asked for the row one bit away right
+behind the read that opened the row, and the ``bank7_row`` copy passed it: the
+queue takes a waiting entry's row hit from the ACT itself, and reads the bank's
+row record only for an entry written while the row is open. The test now waits
+until one to three reads have used the row before it sends the second request.
+
+No run was added to ``design.json``. Sign-off allows twelve runs, and a copy of
+the project with a thirteenth failed its design check with ``fail bench/runs:
+13 runs (at most 12)``. Each new sequence therefore ends one of the existing
+runs, which are unchanged up to that point (their summary lines match the
+earlier logs), and ``+test=NAME`` runs it alone: ``starve``, ``starve_read``,
+``short_tras``, ``slot_reuse``, ``faw``, ``open_rows`` and ``capture``. The twelve runs take
+about 7 s together.
