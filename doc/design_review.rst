@@ -165,8 +165,8 @@ are the bench runs (``+test=NAME``) and the project's scripts.
        sixth gate clocks the scheduler and the rarely changing core
        registers, with an enable decided a cycle ahead. A seventh gate clocks
        the queue's entry flags and count while the queue holds or takes a
-       request. 312 flops remain on the root, most of them synchronizers,
+       request. 312 flops run in every cycle, most of them synchronizers,
        PHY pin registers, the refresh counter and the host port's input
-       register.
+       register, on an eighth gate that is always open.
      - ``scripts/idle_power.tcl`` on the routed layout; the bench's twelve
        runs, which pass with the gates.

@@ -185,12 +185,17 @@ mode. The core clock pin is at the middle of the north edge. Its insertion
 budget at the slow corner is the mux (0.5 ns), the gate (0.55 ns), a trunk of
 at most 2.6 mm through the macro channels (1.6 ns) and one leaf level
 (0.35 ns), about 3.0 ns against the limit of 3.5 ns. The clock-tree trial
-gave 3.13 to 3.24 ns with a slew aim of 0.2 ns, so the budget is about
-3.2 ns in practice, still within the limit.
+gave 3.13 to 3.24 ns with a slew aim of 0.2 ns. On the routed layout, with
+extracted wires, a slew aim of 0.15 ns and doubled width and spacing on the
+tree's nets, the core clock reaches its registers in 2.67 to 3.00 ns.
 
-The seven core clock gates (``sdlclkp``) sit beside the clock pin and gate the
-queue entries, the queue's entry flags, the write path, the formatter's data
-side, the read path, the host return and the scheduler. The flags' gate opens
+The eight core clock gates (``sdlclkp``) sit beside the clock pin. Seven gate
+the queue entries, the queue's entry flags, the write path, the formatter's
+data side, the read path, the host return and the scheduler. The eighth is
+always open and clocks the registers that run in every cycle, so that the root
+net reaches only the gates and every core register sits one gate below the
+pin; with those registers on the root, the root's own tree put 0.7 ns ahead
+of every gate and the insertion delay reached 3.6 to 3.8 ns. The flags' gate opens
 while the queue holds a valid entry, has a request in its input register or
 accepts one, so the flags of an empty queue stop with the rest of it. The scheduler's gate also clocks the core's
 timing copy, the counters and the formatter's issue registers, and opens
@@ -250,7 +255,7 @@ script derives every other size from the macro, the rows and the grid:
      - the kit's SRAM pins route on that grid
 
 Each lane's elastic buffer is fenced at its pins on the south edge, each SRAM's
-read-capture register is fenced beside its read pins, and the seven clock gates
+read-capture register is fenced beside its read pins, and the eight clock gates
 and the core clock mux are fenced beside the core clock pin at the middle of
 the north edge. Pins follow the edges of the port table, with the PHY command
 group in the west part of the south edge and byte lanes 0, 1 and 2 after it,

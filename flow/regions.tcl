@@ -133,9 +133,14 @@ foreach inst [$block getInsts] {
 }
 
 # Hold the core clock gates and the core clock mux beside the clock pin
-set clock_cells [cells_matching $block {*u_cg_*u_icg*}]
-if {[llength $clock_cells] != 7} {
-  utl::error FLW 923 "Expected seven core clock gates, found [llength $clock_cells]."
+set clock_cells {}
+foreach inst [cells_matching $block {*u_cg_*u_icg*}] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend clock_cells $inst
+  }
+}
+if {[llength $clock_cells] != 8} {
+  utl::error FLW 923 "Expected eight core clock gates, found [llength $clock_cells]."
 }
 set clock_port [$block findBTerm core_clk]
 foreach iterm [[$clock_port getNet] getITerms] {

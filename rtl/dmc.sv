@@ -86,6 +86,7 @@ module dmc #(
 
   // select the clock roots
   logic clk_core;
+  logic clk_free;
   logic clk_lane0;
   logic clk_lane1;
   logic clk_lane2;
@@ -131,7 +132,7 @@ module dmc #(
   logic apb_rst_n;
 
   dmc_reset_sync u_core_rst_sync (
-    .clk       (clk_core),
+    .clk       (clk_free),
     .rst_n_in  (rst_core_n),
     .scan_mode (scan_mode),
     .rst_n_out (rst_n)
@@ -145,6 +146,16 @@ module dmc #(
   );
 
   // gate the core clock
+  // The registers that run in every cycle take their clock from a gate that is
+  // always open, so that the root net reaches only the gates beside the clock
+  // pin and every core register sits the same depth below it.
+  dmc_clock_gate u_cg_free (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (clk_free)
+  );
+
   logic cg_en_queue;
   logic cg_en_write;
   logic cg_en_format;
@@ -241,7 +252,7 @@ module dmc #(
   dmc_apb_regs u_apb_regs (
     .apb_clk         (clk_apb),
     .apb_rst_n       (apb_rst_n),
-    .core_clk        (clk_core),
+    .core_clk        (clk_free),
     .core_clk_gated  (clk_sched),
     .core_rst_n      (rst_n),
     .rst_core_n_raw  (rst_core_n),
@@ -323,7 +334,7 @@ module dmc #(
   dmc_req_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_req_queue (
-    .clk            (clk_core),
+    .clk            (clk_free),
     .clk_gated      (clk_queue),
     .clk_flags      (clk_flags),
     .rst_n          (rst_n),
@@ -372,7 +383,7 @@ module dmc #(
   dmc_scheduler #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_scheduler (
-    .clk            (clk_core),
+    .clk            (clk_free),
     .clk_gated      (clk_sched),
     .clk_row        (clk_format),
     .rst_n          (rst_n),
@@ -427,7 +438,7 @@ module dmc #(
   logic        wr_issue_last;
 
   dmc_formatter u_formatter (
-    .clk            (clk_core),
+    .clk            (clk_free),
     .clk_gated      (clk_format),
     .clk_command    (clk_sched),
     .rst_n          (rst_n),
@@ -466,7 +477,7 @@ module dmc #(
 
   // buffer the write data
   dmc_write_path u_write_path (
-    .clk             (clk_core),
+    .clk             (clk_free),
     .clk_gated       (clk_write),
     .rst_n           (rst_n),
     .host_wr_valid   (host_wr_valid),
@@ -551,7 +562,7 @@ module dmc #(
 
   // check and return read data
   dmc_read_path u_read_path (
-    .clk              (clk_core),
+    .clk              (clk_free),
     .clk_gated_read   (clk_read),
     .clk_gated_host   (clk_host),
     .rst_n            (rst_n),
