@@ -125,10 +125,11 @@ handoff: check-views
 bad-inputs: check-bad-inputs check-views-bad
 
 # Whole sign-off
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 .PHONY: signoff
 signoff: route handoff
 	rm -f $(DMC_BUILD)/signoff.failed
-	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
+	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
 	  || touch $(DMC_BUILD)/signoff.failed
 	$(MAKE) -k checks CHECKS_DEF=$(FLOW_RESULTS)/6_final.def || touch $(DMC_BUILD)/signoff.failed
 	test ! -e $(DMC_BUILD)/signoff.failed

@@ -31,10 +31,11 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDI
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Cells and SRAMs cover 45% of the core, 3:2 with the long side south.
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10
+# The outline is fixed at RTL freeze. It was sized for cells and SRAMs to
+# cover 45% of the core, at 3:2 with the long side south and a margin of
+# 10 um, and the core's corners lie on the site and row grid.
+export DIE_AREA = 0 0 2248.895 1506.005
+export CORE_AREA = 10.12 10.88 2238.82 1496.0
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
@@ -58,14 +59,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # Clock tree
-# A slew aim of 0.2 ns at the slow corner keeps the registers' clock pins
-# under 150 ps at the typical one, and a skew bound of 0.4 ns leaves room
-# within the 0.6 ns limit for routing. With both corners loaded the tree
-# builder keeps to plain buffers unless given the clock buffers and
-# inverters, which took 0.3 ns off the core clock's insertion delay.
+# A skew bound of 0.4 ns leaves room within the 0.6 ns limit for routing.
+# Extracted wires load the tree's nets more than the builder's estimate, so
+# its stages ran at slews of 0.35 ns at the slow corner. A slew aim of
+# 0.15 ns and doubled width and spacing on every net above the registers took
+# 0.25 ns off the core clock's insertion delay. With both corners loaded the
+# tree builder keeps to plain buffers unless given the clock buffers and
+# inverters, which took another 0.3 ns off.
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 CLOCK_CELLS = $(foreach kind,clkbuf clkinv,$(foreach size,1 2 4 8 16,sky130_fd_sc_hd__$(kind)_$(size)))
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -max_slew 0.2 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -max_slew 0.15 -apply_ndr full \
   -buf_list "$(CLOCK_CELLS)"
 
 # Timing repair after the tree
@@ -75,6 +78,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export DMC_TIMING_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.15
+
+# Electrical repair
+# Estimated wires of placement and global routing read slews up to 7% faster
+# than sign-off's extraction, which found 19 pins over the 0.5 ns limit at the
+# slow corner. Repairs aim at 15% inside the slew limit.
+export SLEW_MARGIN = 15
 
 # Global routing
 # The flow's own antenna repair is replaced by the hook's, which keeps a

@@ -73,8 +73,8 @@ set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWi
 # Hold each lane's elastic buffer at its read pins on the south edge
 # Each buffer's 256 data bits leave its fence for the lane alignment under lane
 # 1, and at the placement density global routing overflowed at the fence's
-# edges. Fences sized at 25% are taller, with room for those wires.
-set lane_density 0.25
+# edges. Fences sized at 22% are taller, with room for those wires.
+set lane_density 0.22
 foreach lane {0 1 2} {
   set ports {}
   foreach bterm [$block getBTerms] {
