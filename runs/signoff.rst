@@ -59,3 +59,83 @@ The DRC of the GDS with fill then ended:
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 1905 s
+
+Whole sign-off of commit ``68c709e``
+------------------------------------
+
+A first whole run on the layout of the seventh gate (run 35_gate7, in the
+working checkout) failed bench, coverage, mutants and gatesim on a testbench
+that was being extended at the time, and electrical on 19 pins at 0.536 ns
+against the 0.5 ns slew limit at the slow corner. Every layout check passed,
+and IR drop read 0.16% with the grid fed at the ends of its met5 straps.
+
+The release run of commit ``68c709e`` (``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in a clean clone, 80 minutes with the own checks)
+printed these check lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 178 s
+   PASS  bench        20 of 20 items passed, 183 s
+   PASS  crossings    12 of 12 items passed, 309 s
+   PASS  antenna      1 of 1 items passed, 335 s
+   PASS  placement    4 of 4 items passed, 339 s
+   PASS  coverage     3 of 3 items passed, 407 s
+   PASS  grid         7 of 7 items passed, 576 s
+   PASS  parasitics   3 of 3 items passed, 767 s
+   PASS  electrical   19 of 19 items passed, 768 s
+   PASS  gatesim      24 of 24 items passed, 772 s
+   PASS  macros       7 of 7 items passed, 773 s
+   PASS  slack        45 of 45 items passed, 775 s
+   PASS  power        8 of 8 items passed, 780 s
+   PASS  corners      12 of 12 items passed, 782 s
+   PASS  routing      6 of 6 items passed, 961 s
+   PASS  rtl          7 of 7 items passed, 973 s
+   PASS  ir           2 of 2 items passed, 1077 s
+   PASS  exceptions   3 of 3 items passed, 1089 s
+   PASS  clocks       22 of 22 items passed, 1091 s
+   PASS  constrained  19 of 19 items passed, 1092 s
+   PASS  sdc          25 of 25 items passed, 1092 s
+   PASS  mutants      2 of 2 items passed, 1201 s
+   PASS  lvs          10 of 10 items passed, 1728 s
+   PASS  drc          3 of 3 items passed, 2646 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check reads N/A because the clone stands outside the project's own
+folder; ``signoff run signoff/dmc.toml --only lock`` passes in the working
+checkout. The run recorded its figures into ``runs/signoff.csv``. Its main
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, ss_100C_1v60 (shift: +18.350)
+     - +0.591 ns
+   * - Hold slack, func, ff_n40C_1v95 (shift: +0.123)
+     - +0.113 ns
+   * - Clock skew, clock-pin slew at tt
+     - 0.333 ns, 96 ps
+   * - Static IR drop (VDD)
+     - 0.167% (3.0 mV), fed at both ends of every met5 strap
+   * - Power at tt (workload)
+     - 52.97 mW, of which SRAMs 31.15 mW
+   * - Cells, synthesized and placed
+     - 35,567 and 54,758
+   * - Utilization placed
+     - 51.5%
+   * - Coverage, lines and branches
+     - 99.3% and 99.1%
+   * - Mutants caught, all and control
+     - 29 of 30 (96.7%), 17 of 20 (85%)
