@@ -165,6 +165,17 @@ and writes ``IRQ_ENABLE`` on ``scan_clk``, initializes the DRAM through
 ``CMD``, writes and reads back 16 blocks, applies ``rst_core_n`` alone and does
 it again, then returns to functional mode under both resets.
 
+The whole sign-off of commit ``68c709e`` drew a new sample of mutants and
+caught 29 of 30 and 17 of 20 of the control ones. Bank 6's ``row_event`` in the
+precharge permission survived again, as above. The other three keep a clock
+gate open: the write path's ``read_en_next`` stuck at 1 in its gate enable,
+``|bank_busy`` stuck at 1 in the scheduler's, and ``|valid_q`` stuck at 1 in
+the queue flags' enable. A gate that opens more often changes no value at the
+ports, only power, and the bench may not look inside the block, so no bench
+check can catch them. ``scripts/idle_power.tcl`` on the routed layout measures
+what such a fault would cost; the bench does not, and these three stay
+survivors.
+
 Rules shown failing on broken copies
 ------------------------------------
 

@@ -53,3 +53,54 @@ densities of 0.45 and 0.55 (0.55 broke detailed placement), a 60 um strip and
 a partial blockage over the west band did not help. The last 15 to 50 tracks
 (over four seeds) are still open: reaching zero needs more area in the west
 band or less wiring in the queue.
+
+Seventh gate and taller lane fences
+-----------------------------------
+
+With the sixth gate (commit ``9f3bfb9``) the end of global routing had grown
+to 209 tracks in the incremental pass after timing repair, and the seventh
+gate's first run (35_gate7) ended with 27 tracks over 26 gcell edges, every
+one of them with free tracks left. The congestion report put them at the
+mouths of the west band and in the lane fences. Lower derating of met1 to met3
+(0.30, 0.30 and 0.20, then 0.25, 0.25 and 0.15) gave global routing the room
+that the detailed router had been leaving unused, and took the end to 5 and
+then 2 tracks, all in the lane fences, among the elastic buffers' data wires.
+Sizing those fences at 22% instead of 25% left one track on one gcell edge.
+Detailed routing stayed clean in every run and took under 20 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Derating met1 / met2 / met3 / met4
+     - Lane fences
+     - Overflow, first pass
+     - Overflow, end
+   * - 35_gate7
+     - 0.35 / 0.35 / 0.25 / 0.10
+     - 25%
+     - 45
+     - 27
+   * - 36_adj30
+     - 0.30 / 0.30 / 0.20 / 0.10
+     - 25%
+     - 17
+     - 5
+   * - 37_adj25
+     - 0.25 / 0.25 / 0.15 / 0.10
+     - 25%
+     - 3
+     - 2
+   * - 38_lane22
+     - 0.25 / 0.25 / 0.15 / 0.10
+     - 22%
+     - 1
+     - 1
+   * - 39_turn
+     - 0.25 / 0.25 / 0.15 / 0.10
+     - 22%
+     - 1
+     - 1
+
+The last track moves with the netlist (a lane fence in run 38, the west band in
+run 39) and is still open.

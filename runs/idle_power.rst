@@ -75,3 +75,54 @@ The layout adds the clock tree's root, which never stops, and the wires, so
 the routed figure stays above the estimate. The target is still open; the
 queue's entry flags (about 160 flops on the root, about 0.5 mW) are the next
 candidates.
+
+Seventh gate
+------------
+
+The routed layout of the sixth gate left 5.677 mW in the idle window, and a
+breakdown by instance showed where: 2.52 mW in the clock network, of which the
+root tree that never stops (76 buffers, 22 mm of wire) took most, and 1.75 mW
+in the clock pins of the 473 root flops, at about 3.7 uW each. The queue's
+entry flags and count (162 flops) change only while the queue holds or takes a
+request, so a seventh gate now clocks them, opened by a register that is set
+when a request is accepted, is in the input register or any entry is valid.
+An empty queue keeps its flags as they are, and the stale row-hit and data
+flags of free entries are written again with each new entry.
+
+Later runs added the turnaround rule and an eighth, always-open gate for the
+312 registers that run in every cycle. That gate moves the root's own tree
+behind a gate but does not stop it, and the idle figure stayed level.
+
+.. list-table:: Routed layouts, typical corner, extracted parasitics
+   :header-rows: 1
+
+   * - Run
+     - Idle (mW)
+     - Load (mW)
+     - Idle / load
+   * - ``9f3bfb9``, sixth gate
+     - 5.677
+     - 32.400
+     - 17.52%
+   * - 35_gate7
+     - 4.565
+     - 32.525
+     - 14.04%
+   * - 39_turn
+     - 4.412
+     - 34.223
+     - 12.89%
+   * - release ``68c709e``
+     - 4.472
+     - 35.027
+     - 12.77%
+
+In the release layout's idle window the clock network takes 2.03 mW, the
+sequential cells 1.64 mW and the rest 0.80 mW:
+
+.. code-block:: text
+
+   FIGURE idle_power_mw 4.472
+   FIGURE load_power_mw 35.027
+   FIGURE idle_power_pct 12.77
+   IDLE POWER PASS

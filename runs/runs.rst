@@ -85,8 +85,9 @@ the core.
      - 0
      - 57,247 / 50.6%
 
-The two runs below were made from a clean checkout by ``make route``, at the
-commit named.
+The runs below were made from a clean checkout by ``make route`` or ``make
+signoff``, at the commit named. The release of ``68c709e`` gave the same
+layout as run 41.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +116,112 @@ commit named.
      - 12
      - 0 router markers
      - not read / 51.5%
+   * - release ``68c709e``
+     - seven gates and the always-open one, turnaround rule, outline fixed
+     - GDS, whole sign-off (SIGNOFF PASS), own checks, views
+     - +0.591 / 0 (sign-off, ss)
+     - +0.113 (sign-off, ff)
+     - 3 (18)
+     - 0 router markers
+     - 54,758 / 51.5% (sign-off)
+
+The runs below used the netlist with the seventh clock gate (commit
+``da79557``), runs 39 and 40 the pick's turnaround rule as well, and run 41
+also the eighth gate. Each was made at 8 threads, or 4 where marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS / TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells / util
+   * - 33_keep02
+     - placement keeps only its repair at 20% overflow or less
+     - placement
+     - -0.34 / not read (placed)
+     - not read
+     - not run
+     - not run
+     - 51,618 placed, no change
+   * - 34_keep0
+     - placement keeps none of its repairs
+     - GDS
+     - +0.873 / 0
+     - +0.111
+     - 2,007 (1,773)
+     - 0
+     - 56,983 / 52.1%
+   * - 35_gate7
+     - stock placement repair again
+     - GDS, own checks, whole sign-off
+     - +0.448 / 0
+     - +0.112
+     - 27 (45)
+     - 0
+     - 53,735 / 51.2%
+   * - 36_adj30
+     - layer derating 0.30, 0.30, 0.20, 0.10 (4 threads)
+     - GDS
+     - +0.391 / 0
+     - +0.111
+     - 5 (17)
+     - 0
+     - 53,718 / 51.1%
+   * - 37_adj25
+     - derating 0.25, 0.25, 0.15, 0.10; outline given as die and core area
+       (4 threads)
+     - GDS
+     - +0.276 / 0
+     - +0.105
+     - 2 (3)
+     - 0
+     - 53,710 / 51.1%
+   * - 38_lane22
+     - lane fences at 22%, repairs 15% inside the slew limit (4 threads)
+     - GDS
+     - +0.656 / 0
+     - +0.126
+     - 1 (1)
+     - 0
+     - 53,781 / 51.1%
+   * - 39_turn
+     - the pick's bus-turnaround rule
+     - GDS, own checks, partial sign-off
+     - +0.834 / 0
+     - +0.105
+     - 1 (1)
+     - 0
+     - 55,708 / 51.5%
+   * - 40_ndr
+     - clock tree slew aim 0.15 ns, non-default rule on all its upper nets
+     - GDS, clock check
+     - +0.556 / 0
+     - +0.129
+     - 1 (7)
+     - 0
+     - 56,387 / not read
+   * - 41_gate8
+     - an always-open gate for the free-running registers
+     - GDS, clock check
+     - +0.492 / 0
+     - +0.115
+     - 3 (18)
+     - 0
+     - 54,758 / 51.5%
+
+Run 33 moved nothing: the large repair of placement ran at 17% overflow and was
+kept. Run 34 left all buffering to the repairs after placement and the tree,
+which added 4,000 more cells than the placer's own and crowded the west band.
+Runs 36 to 38 took the overflow down step by step. Its last gcells lay in the
+lane fences, among the elastic buffers' data wires, and taller fences cleared
+all but one track. Run 37 gave the outline as die and core area, in place of a
+utilization and aspect ratio, and produced the same rows, so the outline can be
+fixed at RTL freeze without moving the layout.
 
 Placement-only trials (runs 03 to 11, 13, 14, 16 to 21 and 25 to 27, and
 seeds of 22, 24 and 29) are not listed; their logs showed no change worth a
@@ -125,8 +232,9 @@ Records
 -------
 
 * ``sizing.rst``: trial synthesis and the queue depth.
-* ``congestion.rst``: the global-route overflow, runs 01 to 28.
-* ``clock_tree.rst``: the clock-tree trial and runs 30 and 32.
+* ``congestion.rst``: the global-route overflow, runs 01 to 28 and 35 to 39.
+* ``clock_tree.rst``: the clock-tree trial, runs 30 and 32, and the insertion
+  delay of runs 35 to 41.
 * ``idle_power.rst``: the idle-power estimate and the flops on the core root.
 * ``bench_findings.rst``: RTL faults that the bench and the reviews found.
 * ``signoff.rst``: the check lines of the sign-off runs.

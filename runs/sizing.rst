@@ -41,6 +41,10 @@ comes nearest the planned 37,000 placed cells, and it was chosen. With the reset
 
 The routed runs of the table so far show many more placed cells (about 57,000
 without taps). Placement's timing-driven repair added about 16,000 buffers
-(23% of the cell area) in its first pass. That figure is open: it is larger
-than any slew or fan-out need that the reports name, and it is the first thing
-to read in the next layout work.
+(23% of the cell area) in its first pass. Run 34 of ``runs.rst`` kept none of
+placement's repairs: the repair after placement then found 6,996 nets over the
+0.5 ns slew limit at the slow corner and buffered them, and the repair after
+the tree added more, so the routed count rose to 56,983 and global routing
+overflowed in the west band. The buffers serve the slew limit, which also
+holds the SRAM pins, and the placed count of the release (54,758) stays under
+the ceiling of 74,000, well above the plan's 37,000.
