@@ -221,11 +221,26 @@ decoders in the host band and the write buffer's read port faces the PHY band.
 Both write ports face the inner channel. The request queue, scheduler, APB
 registers and formatter sit on the west side, over the command pins.
 
-The die is set by the flow from the synthesized area at 45% utilization
-(cells and macros over the core) and an aspect ratio of 2:3, with a 10 um
-margin. The trial netlist of 34,994 cells gave a die of 2247.5 by 1505.1 um,
-and 46.7% at the floorplan once the scan flops were swapped in. The floorplan
-script derives every other size from the macro, the rows and the grid:
+The die was sized from the synthesized area at 45% utilization (cells and
+macros over the core) and an aspect ratio of 2:3, with a 10 um margin. The
+trial netlist of 34,994 cells gave a die of 2247.5 by 1505.1 um, and 46.7% at
+the floorplan once the scan flops were swapped in. At RTL freeze the same rule
+gave the outline below, which the flow now takes as fixed die and core areas.
+The floorplan script derives every other size from the macro, the rows and the
+grid:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Die
+     - 2248.895 x 1506.005, from (0, 0)
+   * - Core
+     - 2228.700 x 1485.120, from (10.120, 10.880)
+   * - Rows
+     - 546 rows of 4,845 sites
+
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +295,14 @@ starts and ends on the east side by its pins. A synchronizer's first stage
 always stands directly ahead of its second stage, so no chain ends on it.
 ``scan_en`` reaches every scan enable through a buffer tree of at most 20
 loads a net.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f2b4616``, with the outline above. The last
+changes before it came from the runs and tests named here: the seventh clock
+gate from the idle-power figure (``runs/idle_power.rst``), the bus-turnaround
+rule from the bench's starvation sequence (``runs/bench_findings.rst``) and the
+always-open eighth gate from the core clock's insertion delay
+(``runs/clock_tree.rst``). From here on, an RTL change needs a reason from a
+report, a review or a failing test, and the outline does not move.
