@@ -139,3 +139,17 @@ figures:
      - 99.3% and 99.1%
    * - Mutants caught, all and control
      - 29 of 30 (96.7%), 17 of 20 (85%)
+
+``make bad-inputs`` on the same layout ran every own check and the view check
+once on its bad input, and each failed for the expected reason:
+
+.. code-block:: text
+
+   bad inputs: clock tree with one core clock gate slowed four times
+   FAIL clock core_clk: skew 1.530 ns from u_read_path.u_rb2.u_macro/clk1 to u_write_path.u_arrival.entry_q[4][20]$_DFFE_PP_/CLK, limit 0.6
+   bad inputs: idle power with the full-load activity in the idle window
+   FAIL idle power is over 15.0% of full load
+   bad inputs: every check failed as it must
+   FAIL LEF size (100.0, 100.0) is not the die's 2248.895 by 1506.005
+   FAIL host_rd_valid: latest clock-to-output at ff_n40C_1v95 9.000 ns not below ss_100C_1v60 4.210 ns
+   bad inputs: the view check failed as it must
