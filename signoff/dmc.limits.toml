@@ -116,3 +116,9 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_request_cycles"
 max = 8.0
+
+# outline fixed at RTL freeze: 2248.895 x 1506.005 um, from 45% utilization
+# of cells and SRAMs over the core at 3:2, long side south
+[[goal]]
+figure = "die_area_um2"
+max = 3386900
