@@ -238,3 +238,25 @@ check-bad-inputs: $$(CHECKS_PLACED_DEF) $$(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECK
 	  timeout 1800 $(CHECKS_OPENROAD) scripts/idle_power.tcl > $(CHECKS_BAD)/power.log 2>&1
 	@grep -e '^FIGURE idle_power_pct' -e '^FAIL idle power' $(CHECKS_BAD)/power.log
 	@echo "bad inputs: every check failed as it must"
+
+# Cells of the routed layout by stage, region and the limit they serve
+# The stages' databases are read by the place-and-route tool, which wrote them.
+INVENTORY_DIR = $(CHECKS_DIR)/inventory
+INVENTORY_STAGES = synthesis:1_synth floorplan:2_1_floorplan placement:3_3_place_gp \
+  placement_repair:3_4_place_resized clock_tree:4_1_cts global_route:5_1_grt detailed_route:5_2_route final:6_final
+INVENTORY_LAYPNR = timeout 900 $(LAYPNR) -no_splash -threads 2 -exit
+
+.PHONY: inventory
+inventory: $$(CHECKS_FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(INVENTORY_DIR)
+	@for item in $(INVENTORY_STAGES); do \
+	  stage=$${item%%:*}; file=$${item#*:}; nets=0; test $$stage = final && nets=1; \
+	  echo "inventory: listing $$file"; \
+	  INVENTORY_ODB=$(CHECKS_FLOW_RESULTS)/$$file.odb INVENTORY_OUT=$(INVENTORY_DIR)/$$file.txt INVENTORY_NETS=$$nets \
+	    $(INVENTORY_LAYPNR) scripts/cell_inventory.tcl > $(INVENTORY_DIR)/$$file.log 2>&1 \
+	    || { tail -5 $(INVENTORY_DIR)/$$file.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/cell_inventory.py --liberty $(call CHECKS_CELL_LIB,ss_100C_1v60) --timing-stages clock_tree,global_route \
+	  $(foreach item,$(INVENTORY_STAGES),--stage $(word 1,$(subst :, ,$(item)))=$(INVENTORY_DIR)/$(word 2,$(subst :, ,$(item))).txt) \
+	  | tee $(INVENTORY_DIR)/inventory.txt
+	@grep -q '^INVENTORY DONE' $(INVENTORY_DIR)/inventory.txt
