@@ -38,10 +38,23 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
-# Slew limit
-# The SRAM address and mask pins are held to this limit in place of their own
-# 0.04 ns, which no cell meets at any corner.
-set_max_transition 0.5 [current_design]
+# Slew limits
+# Data nets take the kit's own limit at the slow corner, 1.5 ns, inside the
+# range of its delay tables. Timing repair sharpens the edges of the paths
+# that need it, and a tighter limit on every net only added buffers.
+set_max_transition 1.5 [current_design]
+
+# Clock nets stay within 0.5 ns, three times the tree's own aim, so that no
+# clock edge is left to data repair.
+set_max_transition -clock_path 0.5 [all_clocks]
+
+# Outputs stay within 0.5 ns, since the neighbour's first cell times from
+# the edge that the block's Liberty model gives.
+set_max_transition 0.5 [all_outputs]
+
+# An SDC sets no limit on a macro pin. The SRAM inputs are held to 0.5 ns by
+# the run-time copy of the SRAM's Liberty, and sign-off holds them to the
+# design limit.
 
 # Drivers and loads at the boundary
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

@@ -19,13 +19,19 @@ $(SRAM_LEF): $(SRAM_KIT_DIR)/lef/$(SRAM_MASTER).lef
 	  test "$$inputs" -gt 0 && test "$$inputs" -eq "$$added" || { echo "views: $$added antenna areas for $$inputs inputs"; exit 1; }
 	mv $@.tmp $@
 
-# Take out the 0.04 ns slew limit on the address and mask pins, which no cell
-# meets. The SDC's design limit holds those pins instead.
+# Hold every SRAM input to 0.5 ns, the default limit of the SRAM's own
+# library, in place of the 0.04 ns on its address and mask pins, which is the
+# end of its tables and which no cell meets. The SDC has no limit of its own
+# for macro pins, and repairs read this one.
+SRAM_PIN_SLEW = 0.5
 $(SRAM_LIB): $(SRAM_KIT_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
-	@echo "views: SRAM Liberty without the pin slew limit into $@"
+	@echo "views: SRAM Liberty with a $(SRAM_PIN_SLEW) ns input slew limit into $@"
 	mkdir -p $(@D)
-	sed -e '/^ *max_transition *: *0\.04 *;/d' $< > $@.tmp
-	removed=$$(($$(grep -c 'max_transition' $<) - $$(grep -c 'max_transition' $@.tmp))); \
-	  test "$$removed" -eq 3 || { echo "views: removed $$removed slew limits, expected 3"; exit 1; }
+	sed -e '/^ *max_transition *: *0\.04 *;/d' $< \
+	  | awk '{ print } /^ *direction *: *input *;/ { print "        max_transition : $(SRAM_PIN_SLEW);" }' > $@.tmp
+	removed=$$(grep -c 'max_transition *: *0\.04' $<); inputs=$$(grep -c 'direction *: *input' $<); \
+	  added=$$(grep -c 'max_transition : $(SRAM_PIN_SLEW);' $@.tmp); \
+	  test "$$removed" -eq 3 && test "$$inputs" -gt 0 && test "$$added" -eq "$$inputs" \
+	  || { echo "views: removed $$removed limits of 0.04 ns (3 expected), set $$added for $$inputs inputs"; exit 1; }
 	! grep -q 'max_transition *: *0\.04' $@.tmp
 	mv $@.tmp $@

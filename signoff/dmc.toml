@@ -36,7 +36,7 @@ lef = "build/synth/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM's Liberty limits slew at its address and mask pins to 0.04 ns, which no cell of the kit drives; the SDC's design limit of 0.5 ns holds them instead"
+reason = "the SRAM's Liberty limits slew at its address and mask pins to 0.04 ns, the end of its tables, which no cell of the kit drives; the flow holds every SRAM input to 0.5 ns, the default limit of the SRAM's library, and sign-off holds them to the SDC's design limit"
 
 # scan
 [[inserted]]
