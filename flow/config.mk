@@ -50,7 +50,11 @@ export MAX_ROUTING_LAYER = met4
 # with or without routability-driven placement. It sees the stock layer
 # derating, so it aims at 80% of that capacity to leave room for the heavier
 # derating of global routing.
-export PLACE_DENSITY = 0.50
+# The queue's age and conflict matrices join every entry to every other, and
+# their vertical wires overflowed global routing in the west band at a density
+# of 0.5 once the slew plan took a quarter of the buffers out (189 tracks).
+# At 0.4 two tracks were left there, and 0.375 cleared them.
+export PLACE_DENSITY = 0.375
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export GPL_TIMING_DRIVEN = 1

@@ -73,8 +73,10 @@ set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWi
 # Hold each lane's elastic buffer at its read pins on the south edge
 # Each buffer's 256 data bits leave its fence for the lane alignment under lane
 # 1, and at the placement density global routing overflowed at the fence's
-# edges. Fences sized at 22% are taller, with room for those wires.
-set lane_density 0.22
+# edges. With fewer repair buffers around it, lane 0's fence at 22% still
+# overflowed by one track on its west edge, where the PHY write data passes
+# it; fences at 18% are taller, with room for those wires.
+set lane_density 0.18
 foreach lane {0 1 2} {
   set ports {}
   foreach bterm [$block getBTerms] {
