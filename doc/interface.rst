@@ -257,7 +257,7 @@ valid and not accepted. ``host_req_ready`` depends only on the block's state,
 never on the request in the same cycle. It is 0 while ``rst_core_n`` is low,
 until software has finished initialization (``STATUS.INIT_DONE``), after a CRC
 failure, and while the queue or the write buffer can take no more requests.
-Up to ``QUEUE_DEPTH`` requests (28 in this build) can be outstanding in the
+Up to ``QUEUE_DEPTH`` requests (24 in this build) can be outstanding in the
 queue at once, and up to 32 write requests can hold data in the write buffer.
 
 Address map

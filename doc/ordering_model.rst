@@ -402,7 +402,7 @@ a few tens of thousands of states (``messages_slot_reuse``). The fix is decision
 
 Bench test: ``test=random`` ends with it, and ``+test=slot_reuse`` runs it
 alone. With ``t_wr`` and ``wdl`` at 15, three rounds of 48 writes to three banks
-go into the queue of 28 entries, so that each new write request and its eight
+go into the queue of 24 entries, so that each new write request and its eight
 words follow right after the last WR of the write that freed an entry.
 Expected: every write reads back with its own data and status ok.
 

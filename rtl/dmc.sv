@@ -1,6 +1,6 @@
 // Duffeyra-DMC top level
 module dmc #(
-  parameter int QUEUE_DEPTH = 28
+  parameter int QUEUE_DEPTH = 24
 ) (
   // clocks and resets
   input  logic        core_clk,

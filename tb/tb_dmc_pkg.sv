@@ -23,7 +23,7 @@ package tb_dmc_pkg;
   localparam logic [31:0] ID_VALUE = 32'h444D_4331;
 
   // requests the queue holds in this build
-  localparam int QUEUE_DEPTH = 28;
+  localparam int QUEUE_DEPTH = 24;
 
   // register fields
   localparam logic [31:0] CTRL_LOAD  = 32'h1;
