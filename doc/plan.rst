@@ -211,6 +211,65 @@ are released at the end of the start-up count, while the lane clocks are
 stopped. No synchronizer sits on that release, because a lane clock that starts
 with data on its first edge would lose that word in a synchronizer.
 
+Slew limits
+-----------
+
+Each class of net has its own slew limit at the slow corner. The kit's cell
+tables are characterized for input slews from 0.01 to 5 ns, and its Liberty
+limits every output to 1.5 ns at ss_100C_1v60. A slower edge costs delay in
+the next cell (a buf_1 takes 0.18 ns from a 0.22 ns edge, 0.29 ns from a
+0.63 ns edge and 0.47 ns from a 1.77 ns edge), so the limit is set by how
+much of that each class can afford.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Limit at ss
+     - Reason
+   * - Clock tree
+     - aim 0.15 ns, limit 0.5 ns; sign-off's 150 ps at the clock pins at
+       typical
+     - A slow clock edge adds to the insertion delay and its spread, and a
+       register's clock-to-output grows by 0.17 ns from a 0.22 ns to a 0.63 ns
+       clock edge. The tree is built to the aim, and the limit keeps data
+       repair away from the clock nets.
+   * - SRAM inputs (address, mask, data, selects)
+     - 0.5 ns
+     - The SRAM's Liberty is characterized only up to 0.04 ns and gives flat
+       setup and hold, so a slow edge at its pins is not priced. 0.5 ns is
+       the default limit of the SRAM's own library. The 0.04 ns of the
+       address and mask pins is the end of its tables and is met by no cell.
+   * - Output ports
+     - 0.5 ns
+     - The neighbour's first cell times from the edge that the block's
+       Liberty model gives. At 0.5 ns it adds about 0.1 ns over a sharp edge,
+       which the output budgets of 4.5 to 10 ns leave room for.
+   * - Long channel crossings
+     - 1.5 ns
+     - Every crossing is on a timed path, so setup repair buffers those that
+       need a faster edge. A limit of their own would buffer the rest for
+       nothing.
+   * - Other data nets
+     - 1.5 ns
+     - The kit's own limit, inside the range of its tables. Setup slack at
+       the slow corner is more than 0.5 ns, and the paths that need faster
+       edges get them from timing repair.
+
+The earlier single limit of 0.5 ns on every net put about 16,000 buffers into
+placement's first repair, a third of the placed cells. With the limits above
+the same netlist placed 41,981 cells in place of 54,758, and setup slack after
+global routing rose from +0.49 to +1.15 ns (``runs/sizing.rst``).
+
+Repairs aim 15% inside each limit. Slews from the placement and global-route
+estimates read up to 7% faster than sign-off's extraction, which found 19 pins
+over the limit with no margin; 15% covers twice that error.
+
+An SDC sets slew limits only on the design, on ports and on clocks. The SDC
+holds the data nets, the clock nets and the outputs. The SRAM inputs take
+their 0.5 ns from the flow's run-time copy of the SRAM's Liberty, and sign-off
+holds them to the design limit.
+
 Floorplan
 ---------
 
