@@ -240,3 +240,16 @@ reason = "no register has a field in bits 31 to 29, and reserved bits ignore wri
 what = "unread_input"
 names = ["apb_penable"]
 reason = "a transfer starts on the first cycle of apb_psel, whatever the phase, so that a setup phase during the release of rst_apb_n is not lost; the next cycle is the access phase by the APB protocol, so apb_penable carries nothing that the registers need"
+
+# hand-off views, committed under views/ and written again by make handoff
+[[rebuilt]]
+committed = "views/dmc.lef"
+built = "build/views/dmc.lef"
+
+[[rebuilt]]
+committed = "views/dmc_*.lib"
+built = "build/views/dmc_*.lib"
+
+[[rebuilt]]
+committed = "views/dmc_*.sdc"
+built = "build/views/dmc_*.sdc"
