@@ -102,5 +102,83 @@ Detailed routing stayed clean in every run and took under 20 s.
      - 1
      - 1
 
-The last track moves with the netlist (a lane fence in run 38, the west band in
-run 39) and is still open.
+The last track moved with the netlist (a lane fence in run 38, the west band in
+run 39) until the runs below.
+
+Overflow cleared
+----------------
+
+The slew plan took about a quarter of the placed cells out (``sizing.rst``).
+At the same placement density the queue's age and conflict matrices then
+packed tighter in the west band, and their vertical wires overflowed by 189
+tracks at depth 24 (run 44), against 3 on the release layout. The congestion
+report's gcells lay at x 150 to 600 um and y 450 to 750 um, with nets such as
+``u_req_queue.u_age.g_row[1].g_col[3].g_pair.first_q`` and
+``u_req_queue.bank_q[38]``. So the cause was wire demand per area of the
+matrices, not the band's outline, and the fix gives the band's cells more of
+its area. The west band is 598 um wide and was about 30% filled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Density
+     - Lane fences
+     - Overflow, first pass
+     - Overflow, end
+     - Where
+   * - 44_depth24
+     - 0.50
+     - 22%
+     - 227
+     - 189
+     - west band, queue
+   * - 45_d40
+     - 0.40
+     - 22%
+     - 17
+     - 9
+     - west band, lane 0 fence, channel mouth
+   * - 47_d35
+     - 0.35
+     - 22%
+     - 11
+     - 4
+     - lane 0 fence west edge
+   * - 48_route
+     - 0.40, routability-driven
+     - 22%
+     - 18
+     - 13
+     - west band
+   * - 49_lane18
+     - 0.40
+     - 18%
+     - 2
+     - 2
+     - west band
+   * - 50_d375, 51_recovered
+     - 0.375
+     - 18%
+     - 0
+     - 0
+     - none
+
+Lane 0's fence overflowed on its west edge, where the PHY write-data wires
+pass it on their way to the south pins, so the fences went from 22% to 18%
+and grew taller. Run 02 had made overflow worse with a lower density, but then
+the buffers of the 0.5 ns limit filled the band, and lower density pushed
+logic round the SRAM block's corners. A density of 0.35 cost 0.7 ns of setup
+slack against 0.375 (runs 47 and 50), since the matrices' wires grow longer.
+
+The layer derating stays at 0.25, 0.25, 0.15 and 0.10 on met1 to met4. With
+it, global routing puts its tightest gcell of run 51 at 98% of what detailed
+routing can fill (``GRT-9011``, at 427.8, 565.8 um), and detailed routing ends
+with no violation in its first 64 iterations. Less derating would let global
+routing plan more wires into those gcells than that.
+
+.. code-block:: text
+
+   Total          1488020        433501           29.13%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (427.8, 565.8) (455.4, 593.4) um: 98% of what detailed routing can fill; 0.0% of the die is above 100%.
+   [INFO DRT-0199]   Number of violations = 0.

@@ -223,6 +223,103 @@ all but one track. Run 37 gave the outline as die and core area, in place of a
 utilization and aspect ratio, and produced the same rows, so the outline can be
 fixed at RTL freeze without moving the layout.
 
+The runs below recover the placed size (``sizing.rst``) and clear the last
+overflow (``congestion.rst``). Runs 42 to 50 ran in clones with the change
+named; run 51 is the committed result, and it equals run 50 cell for cell.
+Hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS / TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells / util
+   * - 42_slew15
+     - slew plan trial: 1.5 ns on every data net, depth 28 (4 threads)
+     - GDS
+     - +1.152 / 0
+     - +0.118
+     - 66 (112)
+     - 0
+     - 41,981 / 49.2%
+   * - 43_slew10
+     - as 42 with 1.0 ns on data nets (4 threads)
+     - GDS
+     - +1.480 / 0
+     - +0.115
+     - 44 (82)
+     - 0
+     - 44,531 / 49.7%
+   * - 44_depth24
+     - as 42 at QUEUE_DEPTH 24 (4 threads)
+     - GDS
+     - +0.718 / 0
+     - +0.133
+     - 189 (227)
+     - 0
+     - 38,467 / 48.1%
+   * - 45_d40
+     - as 44, placement density 0.40 (4 threads)
+     - GDS
+     - +1.322 / 0
+     - +0.085
+     - 9 (17)
+     - 0
+     - 38,579 / 48.2%
+   * - 46_d40_28
+     - as 42, placement density 0.40 (4 threads)
+     - GDS
+     - +1.062 / 0
+     - +0.123
+     - 13 (36)
+     - 0
+     - 42,126 / 49.2%
+   * - 47_d35
+     - as 44, density 0.35, SRAM inputs held to 0.5 ns (4 threads)
+     - GDS
+     - +0.616 / 0
+     - +0.132
+     - 4 (11)
+     - 0
+     - 37,631 / 48.1%
+   * - 48_route
+     - as 47 at density 0.40 with routability-driven placement (4 threads)
+     - GDS
+     - +1.377 / 0
+     - +0.125
+     - 13 (18)
+     - 0
+     - 38,085 / 48.1%
+   * - 49_lane18
+     - as 47 at density 0.40, lane fences at 18%
+     - GDS
+     - +1.032 / 0
+     - +0.129
+     - 2 (2)
+     - 0
+     - 37,576 / 48.1%
+   * - 50_d375
+     - as 49 at density 0.375 (4 threads)
+     - GDS
+     - +1.277 / 0
+     - +0.126
+     - 0 (0)
+     - 0
+     - 38,042 / 48.3%
+   * - 51_recovered
+     - commit 8f8ded1 as committed, at 8 threads
+     - GDS, views, own checks
+     - +1.277 / 0
+     - +0.126
+     - 0 (0)
+     - 0
+     - 38,042 / 48.3%
+
 Placement-only trials (runs 03 to 11, 13, 14, 16 to 21 and 25 to 27, and
 seeds of 22, 24 and 29) are not listed; their logs showed no change worth a
 record. Runs 01 to 32 used the netlist of QUEUE_DEPTH 32 before the reset and
