@@ -12,6 +12,7 @@ THREADS ?= 8
 # Tools and run-time views
 include tools/tools.mk
 include mk/views.mk
+include mk/worst_paths.mk
 
 .PHONY: help
 help:
@@ -27,6 +28,9 @@ help:
 	@echo "make handoff      hand-off LEF, Liberty and SDC of the routed layout, with their check"
 	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
 	@echo "make signoff      whole sign-off of the routed layout and the own checks"
+	@echo "make inventory    cells of the routed layout by stage, region and limit served"
+	@echo "make worst-paths  worst path of each class in both modes, from sign-off's parasitics"
+	@echo "make floorplan-picture  doc/floorplan.png from the routed layout"
 	@echo "make model        ordering models (not in CI)"
 
 # Ordering models
