@@ -45,9 +45,9 @@ CHECKS_GATE_SIM = $(POPPY) sim --threads $(CHECKS_THREADS) -nospecify -DFUNCTION
 # access messages
 CHECKS_SHOW = grep -v -e '^\[INFO' -e '^\[WARNING STA-1' -e '^  sky130_' -e ' Reading ' -e ' Writing ' -e 'warning: ' $(1)
 
-.PHONY: checks check-gray check-clock check-netlist check-scan check-xcheck check-activity check-power check-bad-inputs
+.PHONY: checks check-gray check-clock check-sram-slew check-netlist check-scan check-xcheck check-activity check-power check-bad-inputs
 
-checks: check-gray check-clock check-scan check-xcheck check-power
+checks: check-gray check-clock check-sram-slew check-scan check-xcheck check-power
 
 # Gray pointers at the slow corner in functional mode
 check-gray: $$(CHECKS_DEF) $$(SRAM_LEF) $$(SRAM_LIB)
@@ -74,6 +74,25 @@ echo "clock: $(CHECKS_DEF), mode $(1), corner $(2), log in $(CHECKS_CLOCK_LOG)";
   test $$status -eq 0 && grep -q '^CLOCK TREE PASS' $(CHECKS_CLOCK_LOG) || failed="$$failed $(1)/$(2)"; \
   
 endef
+
+# SRAM input slews at the slow and fast corners, against the limit that the
+# run-time SRAM view carries
+CHECKS_SRAM_SLEW ?= $(SRAM_PIN_SLEW)
+CHECKS_SRAM_CORNERS = ss_100C_1v60 ff_n40C_1v95
+define CHECKS_SRAM_RUN
+echo "sram slew: $(CHECKS_DEF), corner $(1), log in $(CHECKS_DIR)/sram/sram_slew_$(1).log"; \
+  status=0; $(call CHECKS_LAYOUT_ENV,$(1)) CHECK_DEF=$(CHECKS_DEF) CHECK_SDC=constraints/dmc_func.sdc \
+    CHECK_SRAM_SLEW=$(CHECKS_SRAM_SLEW) CHECK_WORK=$(CHECKS_DIR)/sram \
+    timeout 1800 $(CHECKS_OPENROAD) scripts/sram_slew.tcl > $(CHECKS_DIR)/sram/sram_slew_$(1).log 2>&1 || status=$$?; \
+  grep -e '^SRAM' -e '^FAIL' -e '^FIGURE' $(CHECKS_DIR)/sram/sram_slew_$(1).log | head -12; \
+  test $$status -eq 0 && grep -q '^SRAM SLEW PASS' $(CHECKS_DIR)/sram/sram_slew_$(1).log || failed="$$failed $(1)"; \
+  
+endef
+
+check-sram-slew: $$(CHECKS_DEF) $$(SRAM_LEF) $$(SRAM_LIB)
+	@mkdir -p $(CHECKS_DIR)/sram
+	@failed=; $(foreach corner,$(CHECKS_SRAM_CORNERS),$(call CHECKS_SRAM_RUN,$(corner))) \
+	  if test -n "$$failed"; then echo "sram slew: failed at$$failed"; exit 1; fi
 
 # Stitched netlist and chain lengths, written from the layout
 CHECKS_NETLIST_DEF ?= $(CHECKS_DEF)
@@ -191,6 +210,8 @@ check-power: $(CHECKS_POWER_DIR)/load.saif $(CHECKS_POWER_DIR)/idle.saif
 #           and once more with the write path's clock gate slowed four times
 #           (tests/cases/clock_slow_gate.sdc), so that the core clock's skew
 #           is over its limit
+#   sram    the SRAM input slews against a limit of 0.05 ns, which the kit's
+#           tables end at and no cell meets
 #   scan    the netlist with one scan data pin of chain 6 tied low
 #           (tests/cases/scan_broken_chain.sed)
 #   xcheck  the netlist with the reset pin of the host_rd_valid flop tied
@@ -219,6 +240,11 @@ check-bad-inputs: $$(CHECKS_PLACED_DEF) $$(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECK
 	  timeout 1800 $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BAD)/clock_skew.log 2>&1
 	@grep 'FAIL clock core_clk: skew' $(CHECKS_BAD)/clock_skew.log
 	@grep '^CLOCK TREE FAIL' $(CHECKS_BAD)/clock_skew.log
+	@echo "bad inputs: SRAM input slews against a limit of 0.05 ns"
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-sram-slew CHECKS_SRAM_SLEW=0.05 \
+	  CHECKS_SRAM_CORNERS=ss_100C_1v60 CHECKS_DIR=$(CHECKS_BAD) > $(CHECKS_BAD)/sram_slew.log 2>&1
+	@grep -m 3 'FAIL .*u_macro/.*: slew' $(CHECKS_BAD)/sram/sram_slew_ss_100C_1v60.log
+	@grep '^SRAM SLEW FAIL' $(CHECKS_BAD)/sram/sram_slew_ss_100C_1v60.log
 	@echo "bad inputs: scan shift with a broken chain"
 	sed -f tests/cases/scan_broken_chain.sed $(CHECKS_NETLIST) > $(CHECKS_BAD)/scan_broken_chain.v
 	! cmp -s $(CHECKS_NETLIST) $(CHECKS_BAD)/scan_broken_chain.v
