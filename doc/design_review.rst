@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it. A second review of the plan added cases
-R1 to R5. Each row gives the failing case, its severity, the fix that the
+R1 to R5. A third review took the plan after the queue depth of 24, the slew
+limits by net class and the lower placement densities, and added Q1 to Q5. Each row gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. The test names
 are the bench runs (``+test=NAME``) and the project's scripts.
 
@@ -170,3 +171,53 @@ are the bench runs (``+test=NAME``) and the project's scripts.
        register, on an eighth gate that is always open.
      - ``scripts/idle_power.tcl`` on the routed layout; the bench's twelve
        runs, which pass with the gates.
+   * - Q1
+     - The clock-path limit of 0.5 ns lets repair leave clock pins up to
+       0.425 ns at ss. Clock-buffer slews scale by about 1.55 from ss to
+       typical, so sign-off's 150 ps at typical is about 0.24 ns at ss, and
+       seven stages at 0.425 ns in place of 0.15 ns would add 0.75 to 0.85 ns
+       of insertion delay, over the 3.5 ns limit.
+     - high
+     - None to the limit. The tree is built to its 0.15 ns aim and the
+       limit only bounds repair. The insertion delay, skew and slew at every
+       pin of every tree are measured at each corner and mode and fail
+       ``make signoff`` where over, and sign-off holds the clock pins to
+       150 ps at typical.
+     - ``scripts/clock_tree.tcl`` on run 51: core clock 2.986 ns, slowest
+       slew 0.331 ns at ss, on an upper net; sign-off's clock-pin slew.
+   * - Q2
+     - The plan names no measurement of the clock-path slew that the SDC
+       limits, and the scan clock's net to the five clock muxes carries no
+       clock in functional mode.
+     - medium
+     - The plan now names the clock-tree script, which reads every tree pin
+       in both modes at ss, tt and ff.
+     - ``scripts/clock_tree.tcl`` in ``make signoff``, six runs.
+   * - Q3
+     - The SRAM inputs' 0.5 ns is held only in the flow's copy of the SRAM
+       Liberty. Sign-off holds them to the 1.5 ns design limit, so a 1.2 ns
+       edge at an SRAM address pin would pass.
+     - medium
+     - An own script reads the slew of every SRAM input on the routed
+       layout at ss and ff and fails ``make signoff`` over 0.5 ns.
+     - ``scripts/sram_slew.tcl`` (``make check-sram-slew``), with its bad
+       input.
+   * - Q4
+     - The inner channel's 175.2 um was derived with the write registers at
+       a density of about 0.49. At 0.375 they need 13.4 um in place of
+       10.2 um, so the channel is about 3 um short and the surplus spills
+       into the column gaps or the channel's mouth. The floorplan table
+       still gave lane fences at 25%.
+     - medium
+     - The channel stays at 175.2 um, since the 3 um fit in the 45 um kept
+       for the write path's own logic; the table gives the new densities.
+     - Run 51: global routing ends with no overflow, none in the channel or
+       its mouth, and detailed routing with no violation.
+   * - Q5
+     - The plan gives no placed count at depth 24, so the choice of depth
+       cannot be checked from it, and the RTL freeze section names no report
+       for the change.
+     - low
+     - The RTL freeze section names the sizing record, with the placed
+       counts at depths 24 and 28 on the current flow.
+     - ``runs/sizing.rst``, runs 42 to 51.

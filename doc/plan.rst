@@ -268,7 +268,10 @@ over the limit with no margin; 15% covers twice that error.
 An SDC sets slew limits only on the design, on ports and on clocks. The SDC
 holds the data nets, the clock nets and the outputs. The SRAM inputs take
 their 0.5 ns from the flow's run-time copy of the SRAM's Liberty, and sign-off
-holds them to the design limit.
+holds them to the design limit, so ``scripts/sram_slew.tcl`` reads every SRAM
+input on the routed layout at ss and ff and fails over 0.5 ns. The clock
+limit is measured by ``scripts/clock_tree.tcl`` at every pin of every tree, in
+both modes at each corner.
 
 Floorplan
 ---------
@@ -321,9 +324,14 @@ grid:
    * - Soft strip west of the SRAM block
      - 40 um
      - kept the mouth of the inner channel clear
+   * - Placement density
+     - 0.375
+     - the queue's age and conflict matrices overflowed global routing in
+       the west band at 0.5 and 0.4
    * - Lane fences
-     - 25% density, at each lane's pins
-     - fences at 35% overflowed at their edges
+     - 18% density, at each lane's pins
+     - fences at 35% and, with fewer repair buffers, 22% overflowed at their
+       edges
    * - SRAM top edges
      - 0.8 um above a multiple of 6.9 um
      - the kit's SRAM pins route on that grid
@@ -365,3 +373,9 @@ rule from the bench's starvation sequence (``runs/bench_findings.rst``) and the
 always-open eighth gate from the core clock's insertion delay
 (``runs/clock_tree.rst``). From here on, an RTL change needs a reason from a
 report, a review or a failing test, and the outline does not move.
+
+After the freeze, ``QUEUE_DEPTH`` went from 28 to 24 (commit ``8f8ded1``).
+With the slew limits above, the layout places about 7,300 cells over
+synthesis, not the 2,000 to 3,000 that chose 28. Depth 28 placed 41,981 to
+42,126 cells and depth 24 places 38,042, the nearest to the planned 37,000
+(``runs/sizing.rst``).
