@@ -131,7 +131,7 @@ bad-inputs: check-bad-inputs check-views-bad
 # Whole sign-off
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
 .PHONY: signoff
-signoff: route handoff
+signoff: route handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	rm -f $(DMC_BUILD)/signoff.failed
 	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
 	  || touch $(DMC_BUILD)/signoff.failed

@@ -253,3 +253,82 @@ built = "build/views/dmc_*.lib"
 [[rebuilt]]
 committed = "views/dmc_*.sdc"
 built = "build/views/dmc_*.sdc"
+
+# faults in the own checks
+# Sign-off runs each command once on a clean copy, so every build damages the
+# input in place, where the command reads it. The commands name the layout by
+# relative paths, which no flow rule matches, and give -o for the checks'
+# netlist, activity and views, so that make runs the check alone and never
+# the flow or the simulations behind those files.
+
+# Gray pointers, one read-pointer synchronizer moved to the far corner of the placed layout
+[[fault]]
+name = "gray_far_synchronizer"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/base/3_place.def"]
+build = "mkdir -p build/faults && sed -f tests/cases/gray_far_synchronizer.sed build/flow/results/sky130hd/dmc/base/3_place.def > build/faults/gray.def && ! cmp -s build/faults/gray.def build/flow/results/sky130hd/dmc/base/3_place.def && cp build/faults/gray.def build/flow/results/sky130hd/dmc/base/3_place.def"
+command = "make check-gray CHECKS_DEF=build/flow/results/sky130hd/dmc/base/3_place.def"
+says = "GRAY SKEW FAIL"
+
+# Clock tree, the write path's clock gate slowed four times, both modes at the slow corner only
+[[fault]]
+name = "clock_slow_gate"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/base/6_final.def"]
+build = "cat tests/cases/clock_slow_gate.sdc >> constraints/dmc_func.sdc"
+command = "make check-clock CHECKS_DEF=build/flow/results/sky130hd/dmc/base/6_final.def CHECKS_CORNERS=ss_100C_1v60"
+says = "FAIL clock core_clk: skew"
+
+# Scan shift, one scan data pin of chain 6 tied low
+[[fault]]
+name = "scan_broken_chain"
+release = true
+needs = ["build/checks/netlist/dmc.v"]
+build = "mkdir -p build/faults && sed -f tests/cases/scan_broken_chain.sed build/checks/netlist/dmc.v > build/faults/scan.v && ! cmp -s build/faults/scan.v build/checks/netlist/dmc.v && cp build/faults/scan.v build/checks/netlist/dmc.v"
+command = "make check-scan -o build/checks/netlist/dmc.v"
+says = "does not flush"
+
+# Four-state reset, the reset pin of the host_rd_valid flop tied high
+[[fault]]
+name = "xcheck_tied_reset"
+release = true
+needs = ["build/checks/netlist/dmc.v"]
+build = "mkdir -p build/faults && sed -f tests/cases/xcheck_tied_reset.sed build/checks/netlist/dmc.v > build/faults/xcheck.v && ! cmp -s build/faults/xcheck.v build/checks/netlist/dmc.v && cp build/faults/xcheck.v build/checks/netlist/dmc.v"
+command = "make check-xcheck -o build/checks/netlist/dmc.v"
+says = "host_rd_valid is unknown"
+
+# Idle power, the full-load activity and window given as the idle ones
+[[fault]]
+name = "power_load_as_idle"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/base/6_final.def", "build/checks/power/idle.saif", "build/checks/power/load.saif"]
+build = "mkdir -p build/faults && awk '{ print $3, $4, $3, $4 }' build/checks/power/windows.txt > build/faults/windows.txt && cp build/faults/windows.txt build/checks/power/windows.txt && cp build/checks/power/load.saif build/checks/power/idle.saif"
+command = "make check-power CHECKS_DEF=build/flow/results/sky130hd/dmc/base/6_final.def -o build/checks/power/load.saif -o build/checks/power/idle.saif"
+says = "FAIL idle power is over"
+
+# Floorplan, the lane 1 return buffer turned half round in the placed layout
+[[fault]]
+name = "floorplan_turned_macro"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/base/2_floorplan.def", "build/flow/results/sky130hd/dmc/base/3_place.def"]
+build = "mkdir -p build/faults && sed -f tests/cases/floorplan_turned_macro.sed build/flow/results/sky130hd/dmc/base/3_place.def > build/faults/floorplan.def && ! cmp -s build/faults/floorplan.def build/flow/results/sky130hd/dmc/base/3_place.def && cp build/faults/floorplan.def build/flow/results/sky130hd/dmc/base/3_place.def"
+command = "make check-floorplan FLOW_WORK=build/flow -o build/flow/results/sky130hd/dmc/base/3_place.def"
+says = "u_rb1.u_macro is R180, planned R0"
+
+# Hand-off views, an abstract of 100 by 100 um in place of the written one
+[[fault]]
+name = "views_small_abstract"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/base/6_final.def", "build/views/dmc_ss_100C_1v60.lib", "build/views/dmc_tt_025C_1v80.lib", "build/views/dmc_ff_n40C_1v95.lib"]
+build = "cp tests/cases/views_small_abstract.lef build/views/dmc.lef"
+command = "make check-views VIEWS_DIR=build/views VIEWS_DEF=build/flow/results/sky130hd/dmc/base/6_final.def -o build/views/dmc.lef -o build/views/dmc_ss_100C_1v60.lib -o build/views/dmc_tt_025C_1v80.lib -o build/views/dmc_ff_n40C_1v95.lib -o build/views/dmc_func.sdc -o build/views/dmc_shift.sdc"
+says = "FAIL LEF"
+
+# SRAM input slews, against a limit of 0.05 ns that no cell meets
+[[fault]]
+name = "sram_slew_tight_limit"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/base/6_final.def"]
+build = "echo 'CHECKS_SRAM_SLEW = 0.05' >> tools/checks.mk"
+command = "make check-sram-slew CHECKS_DEF=build/flow/results/sky130hd/dmc/base/6_final.def CHECKS_SRAM_CORNERS=ss_100C_1v60"
+says = "SRAM SLEW FAIL"
