@@ -682,6 +682,29 @@ A write to ``CMD`` ends when its command has been issued on the PHY bus, which
 waits for the start-up count and for the timing bounds. While ``INIT_DONE`` is
 1, a write to ``CMD`` ends with ``apb_pslverr`` = 1 and no effect.
 
+APB transfers
+~~~~~~~~~~~~~
+
+The register port is an APB slave with wait states and error response. A
+transfer starts at a rising edge of ``apb_clk`` where ``apb_psel`` is 1 and the
+port is idle, which is the end of the setup phase, and ends at the edge of the
+access phase where ``apb_pready`` is 1. ``apb_pslverr`` and ``apb_prdata`` are
+valid at that edge. The port starts a transfer on ``apb_psel`` alone and does
+not need ``apb_penable``.
+
+You can hold ``apb_psel`` at 1 from the access phase of one transfer straight
+into the setup phase of the next, as a bridge does for back-to-back transfers.
+Such transfers are served exactly as transfers with an idle cycle between them.
+An APB register answers in the first access cycle, a core register after its
+wait states, and a read right after a write to the same register returns the
+value stored by the write.
+
+The port ignores the bus at the first two rising edges of ``apb_clk`` after
+``rst_apb_n`` rises, while its reset is released. A transfer whose setup phase
+ends at one of these edges is not lost. It starts at the next edge, so its
+access phase has two or one extra wait states, also for an APB register. A
+setup phase that ends at a later edge sees no extra wait state.
+
 Fault injection
 ~~~~~~~~~~~~~~~
 
@@ -757,7 +780,8 @@ writes the timing registers and writes ``CTRL.LOAD``. From then on
 first ACT after ``INIT_DONE`` is preceded by a PRE all, because the DRAM may have
 been left with rows open.
 
-After ``rst_apb_n`` rises, the APB port answers in the first access. An access
+After ``rst_apb_n`` rises, the APB port serves the first access, with the extra
+wait states given under APB transfers. An access
 to a core register that starts within 4 ``apb_clk`` cycles after either reset
 rises may end with ``apb_pslverr`` = 1 and no effect; a later one is served. A
 host request presented in the first cycle after ``rst_core_n`` rises waits for

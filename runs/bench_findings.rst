@@ -228,6 +228,23 @@ Rules shown failing on broken copies
      - on the RTL before the turnaround rule, ``test=order`` showed only the
        four errors of that finding, and the others passed
 
+   * - ``apb_late_idle``
+     - the APB end returns to idle one cycle after the access phase
+     - ``test=reset_transfer +seed=10``
+     - ``register pairs: read 0x000, transfer 2 of 38 with apb_psel held: 1
+       wait states, expected none``
+   * - ``apb_psel_edge``
+     - a transfer starts only on a rising ``apb_psel``
+     - ``test=reset_transfer +seed=10``
+     - ``APB: no pready for transfer 2 to 0x000 after 2001 cycles, apb_psel
+       held since the previous transfer``
+   * - ``tras_row_event``
+     - bank 6's ``row_event`` held at 0 in ``pre_ok``, and the stored minimum
+       of ``t_ras`` lowered to 1
+     - ``test=order +seed=3``
+     - ``DRAM: t_ras (ACT to PRE) violated, 1 cycles against 2``, until the
+       bench stops at 30 errors
+
 The slot-reuse sequence passes also on a copy whose write-buffer slot is freed
 at the last WR rather than after its last word has been read out
 (``release_valid = wr_issue_valid && wr_issue_last``, ``+test=slot_reuse
@@ -248,5 +265,123 @@ the project with a thirteenth failed its design check with ``fail bench/runs:
 13 runs (at most 12)``. Each new sequence therefore ends one of the existing
 runs, which are unchanged up to that point (their summary lines match the
 earlier logs), and ``+test=NAME`` runs it alone: ``starve``, ``starve_read``,
-``short_tras``, ``slot_reuse``, ``faw``, ``open_rows`` and ``capture``. The twelve runs take
-about 7 s together.
+``short_tras``, ``slot_reuse``, ``faw``, ``open_rows``, ``capture``,
+``tras_bound`` (end of ``test=order``) and ``apb_hold`` (end of
+``test=reset_transfer``). The twelve runs take about 8 s together.
+
+APB transfers with apb_psel held
+--------------------------------
+
+The bench's APB master dropped ``apb_psel`` after every transfer, while the APB
+end starts a transfer on ``apb_psel`` alone in its idle state. A bridge may
+hold ``apb_psel`` from one access phase straight into the next setup phase, so
+the master now also runs chains of transfers in that way
+(``+test=apb_hold``, end of ``test=reset_transfer``). Each transfer is judged at
+the end of its access phase against the register map: read data, ``apb_pslverr``,
+``apb_prdata`` of 0 for writes and errors, no wait state for an APB register and
+at least one for a core register. A monitor counts the setup phases that follow
+an access phase with ``apb_psel`` still high and must see one for every
+transfer after the first of a chain.
+
+* A chain of 38 transfers writes every writable register and reads it back in
+  the next transfer (``IRQ_ENABLE``, the four timing registers with their
+  stored minimums, ``FAULT``, the five counters, ``IRQ_STATUS``), and mixes in
+  ``ID``, ``STATUS``, ``CTRL``, a refused ``CMD`` and unlisted addresses.
+* Six chains of 40 random transfers follow, checked against a copy of the
+  registers kept by the bench.
+* ``rst_apb_n`` is pulsed 32 times, released 1 ns after or 1 ns before an
+  ``apb_clk`` edge, and a chain of six transfers starts with its first setup
+  phase in cycle 0 to 3 after the release, its first transfer going to ``ID``,
+  ``IRQ_ENABLE``, ``TIMING0`` or ``STATUS``.
+
+Every case passes on the RTL as it stands, and the RTL was not changed.
+Back-to-back transfers with ``apb_psel`` held are supported: the state returns
+to idle at the edge that ends the access phase, so the next setup phase is
+seen. A setup phase that ends at the first or second ``apb_clk`` edge after
+``rst_apb_n`` rises falls in the reset synchronizer's release, and the
+transfer starts one edge into its access phase instead. Its data are right, and
+an APB register then answers after 2 or 1 wait states rather than none:
+
+.. code-block:: text
+
+   reset_transfer: first APB register access, setup phase ending at edge 1 to 5 after rst_apb_n: 2, 1, 0, 0, 0 wait states
+
+The interface specification now states both (section "APB transfers" under
+"Registers"). Two broken copies show that the chains catch what the old master
+could not (table above): ``apb_late_idle`` serves every transfer of the old
+master, because its idle cycle hides the extra state, and ``apb_psel_edge``
+hangs on the second transfer of a chain.
+
+Survivors of the sign-off of 68c709e
+------------------------------------
+
+Each survivor was applied alone to a copy of the RTL with the ``sed`` of
+``make -f tb/bench.mk bench-survivors``, and all twelve runs were repeated on
+the copy and on the real RTL. The bench prints a digest of every output in
+every cycle of each clock (``summary: port digests``). For all four copies
+every run passes and both digests equal those of the real RTL, so in these
+runs no output differed in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Mutant
+     - Why the ports cannot show it
+     - Runs with the real RTL's outputs
+   * - ``rtl/dmc_scheduler.sv:362``, bank 6's ``row_event`` stuck at 0 in
+       ``~row_event`` of ``pre_ok``
+     - ``row_event`` is 1 only in the cycle after an ACT or PRE to the bank.
+       After a PRE, ``can_precharge`` is 0 in that cycle because the timer's
+       ``allow`` (``open_d``) was 0. After an ACT the timer loads ``t_ras`` - 1,
+       which is at least 1 because ``TIMING0`` stores ``t_ras`` of at least 2,
+       so ``can_precharge`` is again 0. Both flops sit behind the same gated
+       clock, so a closed gate holds them together. The term is redundant for
+       every value the register map lets through.
+     - 12 of 12
+   * - ``rtl/dmc_write_path.sv:403``, ``read_en_next`` stuck at 1 in
+       ``cg_en``
+     - The write path's gate is then always open. Every register behind it
+       loads its own value in a cycle where the real enable is 0, so only the
+       clock power changes.
+     - 12 of 12
+   * - ``rtl/dmc_scheduler.sv:529``, ``|bank_busy`` stuck at 1 in ``wake``
+     - The scheduler's gate is then always open. In a cycle with ``wake`` at 0
+       no command issues, no timer runs and ``cmd_q`` is empty, so every
+       register behind the gate loads the value it holds and only the clock
+       power changes.
+     - 12 of 12
+   * - ``rtl/dmc_req_queue.sv:391``, ``|valid_q`` stuck at 1 in
+       ``flags_cg_en_q``
+     - The queue flags' gate is then always open. The flags of an empty queue
+       reach their final values at the last open edge, and the stale row-hit
+       and data flags of free entries are written again with each new entry
+       before they are read, so only the clock power changes.
+     - 12 of 12
+
+The row-event mutant got a test that could show it if it showed at all. The
+new ``tras_bound`` sequence (end of ``test=order``, also ``+test=tras_bound``)
+writes ``t_ras`` as 0, reads back the stored 2 and loads it, with ``t_rcd`` and
+``t_rp`` of 1. For each bank an older write whose data are held back and a
+younger read of another row of the same bank follow a read in the next bank.
+The younger read opens its row, and the write, which becomes the oldest entry
+as the first read ends, precharges that row at once. The read's delay is swept
+until the DRAM model sees the PRE exactly ``t_ras`` = 2 cycles after the ACT,
+where its ``t_ras`` check is at the bound. Every bank, bank 6 included, reached
+it in the ninth attempt (read sent 8 cycles after the write), with no
+violation. The mutant copy gives the same outputs, because the PRE comes two
+cycles after the ACT and ``row_event`` is 0 by then.
+
+The ports show the mutant only below the stored minimum. With the minimum of
+``t_ras`` lowered to 1 as well (``bench-fault-tras_row_event``), the first ACT
+to bank 6 in the sequence is followed one cycle later by a PRE from the entry
+that opened the row, whose row-hit flag is not yet set, and ``test=order`` fails with ``t_ras (ACT to PRE)
+violated, 1 cycles against 2``. With the minimum lowered alone
+(``bench-fault-tras_clamp``) the same run shows only the two read-back errors
+of ``TIMING0``, and every bank still reaches its PRE exactly 2 cycles after the
+ACT. The mutant therefore stays a survivor, guarded by the stored minimum,
+which ``bench-fault-tras_clamp`` checks.
+
+The digests cover the twelve runs only and are no proof. The clock gate
+survivors would show in the idle power of the routed layout
+(``scripts/idle_power.tcl``), which the bench does not measure.

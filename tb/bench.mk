@@ -68,7 +68,8 @@ bench-bad-input:
 .PHONY: bench-bad-input
 
 # each case breaks a copy of the RTL as a missing rule or a surviving mutant would, and its run must then fail
-BENCH_FAULTS = starve_rule starve_read_rule tras_clamp lane1_scan apb_scan lane2_reset bank7_row faw_window
+BENCH_FAULTS = starve_rule starve_read_rule tras_clamp lane1_scan apb_scan lane2_reset bank7_row faw_window \
+  apb_late_idle apb_psel_edge tras_row_event
 
 fault_file_starve_rule = rtl/dmc_scheduler.sv
 fault_sed_starve_rule  = s/assign pre_young_ok = pre_ok & ~ready_hit_bank;/assign pre_young_ok = pre_ok;/
@@ -113,6 +114,26 @@ fault_sed_faw_window  = s/faw_d\[k\] = faw_q\[k\] - 5'(faw_q\[k\] != 5'd0);/faw_
 fault_run_faw_window  = +test=random +seed=11
 fault_says_faw_window = t_faw (first to fifth ACT) violated
 
+# the APB end back in idle one cycle after the access phase, so a setup phase with apb_psel held is missed
+fault_file_apb_late_idle = rtl/dmc_regs_apb.sv
+fault_sed_apb_late_idle  = s/^          state_q <= APB_IDLE;/          state_q <= (state_q == APB_END) ? apb_state_t'(2'd3) : APB_IDLE;/
+fault_run_apb_late_idle  = +test=reset_transfer +seed=10
+fault_says_apb_late_idle = wait states, expected none
+
+# a transfer started only on a rising apb_psel
+fault_file_apb_psel_edge = rtl/dmc_regs_apb.sv
+fault_sed_apb_psel_edge  = s/^  assign start = (state_q == APB_IDLE) && apb_psel;/  logic psel_q;\n  always_ff @(posedge apb_clk) psel_q <= apb_psel;\n  assign start = (state_q == APB_IDLE) \&\& apb_psel \&\& !psel_q;/
+fault_run_apb_psel_edge  = +test=reset_transfer +seed=10
+fault_says_apb_psel_edge = apb_psel held since the previous transfer
+
+# bank 6's row_event stuck at 0 in pre_ok, with the stored t_ras minimum lowered to 1 so that the ports can show it
+fault_file_tras_row_event  = rtl/dmc_regs_apb.sv
+fault_sed_tras_row_event   = s/at_least(12'(apb_pwdata\[20:16\]), 12'd2)/at_least(12'(apb_pwdata[20:16]), 12'd1)/
+fault_file2_tras_row_event = rtl/dmc_scheduler.sv
+fault_sed2_tras_row_event  = s/assign pre_ok       = can_precharge & ~row_event & /assign pre_ok       = can_precharge \& ~(row_event \& 8'hBF) \& /
+fault_run_tras_row_event   = +test=order +seed=3
+fault_says_tras_row_event  = t_ras (ACT to PRE) violated, 1 cycles against 2
+
 define bench_fault
 bench-fault-$(1):
 	rm -rf $(BENCH_DIR)/fault/$(1)
@@ -134,3 +155,40 @@ $(foreach case,$(BENCH_FAULTS),$(eval $(call bench_fault,$(case))))
 bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
 
 .PHONY: bench-faults $(addprefix bench-fault-,$(BENCH_FAULTS))
+
+# surviving mutants that the ports do not show: each copy must pass every run with the same port digests
+BENCH_SURVIVORS = row_event6 read_en_gate bank_busy_gate valid_gate
+
+survivor_file_row_event6     = rtl/dmc_scheduler.sv
+survivor_sed_row_event6      = s/assign pre_ok       = can_precharge & ~row_event & /assign pre_ok       = can_precharge \& ~(row_event \& 8'hBF) \& /
+survivor_file_read_en_gate   = rtl/dmc_write_path.sv
+survivor_sed_read_en_gate    = s/|| read_en_next || read_en_q/|| 1'b1 || read_en_q/
+survivor_file_bank_busy_gate = rtl/dmc_scheduler.sv
+survivor_sed_bank_busy_gate  = s/|| (|bank_busy) ||/|| 1'b1 ||/
+survivor_file_valid_gate     = rtl/dmc_req_queue.sv
+survivor_sed_valid_gate      = s/flags_cg_en_q <= accept || in_valid_q || (|valid_q);/flags_cg_en_q <= accept || in_valid_q || 1'b1;/
+
+define bench_survivor
+bench-survivor-$(1): $(BENCH_BINARY)
+	rm -rf $(BENCH_DIR)/survivor/$(1)
+	mkdir -p $(BENCH_DIR)/survivor/$(1)/rtl
+	cp $(BENCH_RTL) $(BENCH_DIR)/survivor/$(1)/rtl/
+	sed -i -e "$(survivor_sed_$(1))" $(BENCH_DIR)/survivor/$(1)/$(survivor_file_$(1))
+	! cmp -s $(survivor_file_$(1)) $(BENCH_DIR)/survivor/$(1)/$(survivor_file_$(1))
+	$(MAKE) -f tb/bench.mk BENCH_DIR=$(BENCH_DIR)/survivor/$(1) BENCH_RTL="$(addprefix $(BENCH_DIR)/survivor/$(1)/,$(BENCH_RTL))" bench-build
+	@differ=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$$$(echo $$$$run | tr ',' ' '); \
+	  real=$$$$($(BENCH_BINARY) $$$$args +period_ns=12.5 | grep -E "port digests|^BENCH (PASS|FAIL)$$$$"); \
+	  copy=$$$$($(BENCH_DIR)/survivor/$(1)/obj/tb_dmc $$$$args +period_ns=12.5 | grep -E "port digests|^BENCH (PASS|FAIL)$$$$"); \
+	  if [ "$$$$copy" = "$$$$real" ] && echo "$$$$copy" | grep -qx "BENCH PASS"; then verdict="same outputs"; else verdict="DIFFERENT"; differ=1; fi; \
+	  printf "%-40s %s\n" "$$$$args" "$$$$verdict"; \
+	done; \
+	[ $$$$differ = 0 ] && echo "bench-survivor-$(1): every run passes with the outputs of the real RTL"
+endef
+
+$(foreach case,$(BENCH_SURVIVORS),$(eval $(call bench_survivor,$(case))))
+
+bench-survivors: $(addprefix bench-survivor-,$(BENCH_SURVIVORS))
+
+.PHONY: bench-survivors $(addprefix bench-survivor-,$(BENCH_SURVIVORS))

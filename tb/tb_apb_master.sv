@@ -120,6 +120,88 @@ module tb_apb_master (
     end
   end
 
+  // chain of transfers from the test, apb_psel held high from each access phase into the next setup phase
+  bit          chain_write[$];
+  logic [11:0] chain_addr[$];
+  logic [31:0] chain_wdata[$];
+  logic [31:0] chain_rdata[$];
+  bit          chain_error[$];
+  int          chain_waits[$];
+  realtime     chain_setup[$];
+  bit          chain_aborted = 1'b0;
+  bit          chain_toggle = 1'b0;
+  bit          chain_done = 1'b0;
+
+  task automatic transfer_chain();
+    chain_rdata.delete();
+    chain_error.delete();
+    chain_waits.delete();
+    chain_setup.delete();
+    chain_aborted = 1'b0;
+    @(negedge apb_clk);
+    if (!rst_apb_n) begin
+      chain_aborted = 1'b1;
+      return;
+    end
+    foreach (chain_addr[i]) begin
+      // setup phase
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = chain_write[i];
+      apb_paddr = chain_addr[i];
+      apb_pwdata = chain_write[i] ? chain_wdata[i] : 32'h0;
+      chain_setup.push_back($realtime);
+      @(negedge apb_clk);
+
+      // access phase until pready
+      apb_penable = 1'b1;
+      wait_cycles = 0;
+      forever begin
+        @(posedge apb_clk or negedge rst_apb_n);
+        if (!rst_apb_n) begin
+          chain_aborted = 1'b1;
+          release_bus();
+          return;
+        end
+        if (apb_pready === 1'b1) begin
+          chain_rdata.push_back(apb_prdata);
+          chain_error.push_back(apb_pslverr);
+          chain_waits.push_back(wait_cycles);
+          break;
+        end
+        wait_cycles++;
+        if (wait_cycles > timeout_cycles) begin
+          bench_error($sformatf("APB: no pready for transfer %0d to 0x%03h after %0d cycles, apb_psel held since the previous transfer",
+                                i + 1, chain_addr[i], wait_cycles));
+          chain_aborted = 1'b1;
+          release_bus();
+          return;
+        end
+      end
+      transfers++;
+      @(negedge apb_clk);
+    end
+    release_bus();
+  endtask
+
+  initial begin
+    forever begin
+      @(chain_toggle);
+      transfer_chain();
+      chain_done = ~chain_done;
+    end
+  end
+
+  // count setup phases that follow an ended access phase with apb_psel still high
+  int held_setups = 0;
+  bit access_ended = 1'b0;
+
+  always @(posedge apb_clk) begin
+    if (access_ended && apb_psel && !apb_penable)
+      held_setups++;
+    access_ended = apb_psel && apb_penable && apb_pready === 1'b1;
+  end
+
   // read data is 0 outside the access phase of a read
   always @(posedge apb_clk) begin
     if (armed && rst_apb_n && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata !== 32'h0)

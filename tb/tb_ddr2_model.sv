@@ -82,6 +82,10 @@ module tb_ddr2_model (
   bit       log_commands = 1'b0;
   command_record_t command_log[$];
 
+  // PREs that met t_ras exactly, and the shortest ACT to PRE in each bank
+  int       pre_at_bound[8] = '{default: 0};
+  longint   pre_gap_least[8] = '{default: 64'd1 << 40};
+
   // fault expectations set by the test before it arms FAULT
   int          row_fault_bit = -1;
   int          column_fault_bit = -1;
@@ -212,6 +216,11 @@ module tb_ddr2_model (
     refresh_count = 0;
     refresh_late_reported = 1'b0;
     refresh_first_limit = lenient ? 4095 + 32 + 40 : 32 + 40;
+  endfunction
+
+  function automatic void clear_pre_record();
+    pre_at_bound = '{default: 0};
+    pre_gap_least = '{default: 64'd1 << 40};
   endfunction
 
   function automatic void set_timing(timing_t value);
@@ -794,6 +803,10 @@ module tb_ddr2_model (
         if (!bank_open[bank])
           bench_error($sformatf("DRAM: PRE to bank %0d with no open row", bank));
         timing_bound(last_act[bank], timing.t_ras, "t_ras (ACT to PRE)");
+        if (cycle - last_act[bank] == timing.t_ras)
+          pre_at_bound[bank]++;
+        if (cycle - last_act[bank] < pre_gap_least[bank])
+          pre_gap_least[bank] = cycle - last_act[bank];
         timing_bound(last_rd_bank[bank], timing.t_rtp, "t_rtp (RD to PRE)");
         timing_bound(last_wr_bank[bank], timing.t_wr, "t_wr (WR to PRE)");
         bank_open[bank] = 1'b0;

@@ -207,6 +207,29 @@ module tb_dmc;
       accept_cycles.push_back(cycle);
   end
 
+  // digests of every output in every cycle, to compare two copies of the block
+  logic [63:0] core_digest = 64'hCBF2_9CE4_8422_2325;
+  logic [63:0] apb_digest = 64'hCBF2_9CE4_8422_2325;
+
+  function automatic logic [63:0] digest_step(logic [63:0] digest, logic [255:0] outputs);
+    for (int i = 0; i < 256; i += 64)
+      digest = (digest ^ outputs[i +: 64]) * 64'h0000_0100_0000_01B3;
+    return digest;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (u_ddr2.armed)
+      core_digest = digest_step(core_digest, {host_req_ready, host_wr_ready, host_rd_valid, host_rd_data, host_rd_id,
+                                              host_rd_last, host_rd_status, phy_cke, phy_cs_n, phy_ras_n, phy_cas_n,
+                                              phy_we_n, phy_odt, phy_ba, phy_addr, phy_cmd_par, phy_wr_en, phy_wr_data,
+                                              phy_wr_par});
+  end
+
+  always @(posedge apb_bus_clk) begin
+    if (u_ddr2.armed)
+      apb_digest = digest_step(apb_digest, {apb_prdata, apb_pready, apb_pslverr, apb_irq});
+  end
+
   // forward what the DRAM saw to the reference model
   always @(negedge core_clk) begin
     group_event_t event_seen;
@@ -248,6 +271,7 @@ module tb_dmc;
     $display("%t summary: %0d beats of write data checked against the SEC-DED code", $realtime, u_ddr2.write_syndrome_checks);
     $display("%t summary: %0d words returned corrected, %0d uncorrectable, %0d write words checked on the PHY bus",
              $realtime, u_board.words_corrected, u_board.words_uncorrectable, u_board.u_model.write_words_seen);
+    $display("%t summary: port digests 0x%016h (core clock) and 0x%016h (APB clock)", $realtime, core_digest, apb_digest);
     if (u_board.latency_checked != 0)
       $display("%t summary: worst read return %0.2f core cycles over %0d reads", $realtime, u_board.latency_worst,
                u_board.latency_checked);
@@ -1000,6 +1024,7 @@ module tb_dmc;
     starve_steps();
     short_tras_steps();
     starve_read_steps();
+    tras_bound_steps();
   endtask
 
   // CRC failure on entry, one kind in each reset epoch
@@ -1737,6 +1762,7 @@ module tb_dmc;
     host_settings(1'b1, 0, 0, 100);
     quiesce(4000, "traffic after pulses");
     check_registers("reset_transfer end");
+    apb_hold_steps();
   endtask
 
   // random traffic with a random timing copy
@@ -2295,6 +2321,370 @@ module tb_dmc;
     check_registers("open rows");
   endtask
 
+  // a row miss right after an ACT, so that its PRE can come exactly t_ras later
+  // The write is older than the read of another row in its bank, and its data is held back so that the read
+  // opens that row first. The write becomes the oldest entry when the read in the other bank ends, and may
+  // then precharge the new row at once. The read's delay is swept until the ACT falls in that cycle.
+  task automatic tras_bound_steps();
+    timing_t     saved;
+    timing_t     timing;
+    logic [31:0] value;
+    int          attempts;
+    bit          found;
+    int          found_delay;
+
+    saved = timing_loaded;
+    timing = timing_default();
+    timing.t_refi = 100;
+    timing.t_rcd = 1;
+    timing.t_rp = 1;
+    timing.t_rc = 3;
+    timing.t_ras = 0;
+    step("t_ras written as 0 and loaded, stored as 2");
+    reload_timing(timing);
+    reg_read(REG_TIMING0, value);
+    if (value[20:16] !== 5'd2)
+      bench_error($sformatf("TIMING0 reads 0x%08h after t_ras 0, expected t_ras 2", value));
+    timing.t_ras = 2;
+    u_ddr2.set_timing(timing);
+    timing_loaded = timing;
+    host_settings(1'b1, 0, 0, 100);
+
+    for (int bank = 0; bank < 8; bank++) begin
+      int other;
+      other = (bank + 1) % 8;
+      attempts = 0;
+      found = 1'b0;
+      found_delay = -1;
+      u_ddr2.clear_pre_record();
+      for (int data_delay = 0; data_delay < 4 && !found; data_delay++) begin
+        for (int read_delay = 0; read_delay < 16 && !found; read_delay++) begin
+          // start each attempt from a refresh, with every bank closed
+          wait_refresh(2000);
+          cycles(timing.t_rfc + 2);
+          u_host.write_hold = 1'b1;
+          push_read(block_address(120, other, 1), 8'd1);
+          push_write(block_address(121, bank, 2), 8'd3);
+          for (int k = 0; k < 16; k++) begin
+            if (k == read_delay)
+              push_read(block_address(122, bank, 3), 8'd2);
+            if (k == data_delay)
+              u_host.write_hold = 1'b0;
+            cycles(1);
+          end
+          quiesce(2000, "row miss after an ACT");
+          attempts++;
+          found = u_ddr2.pre_at_bound[bank] != 0;
+          if (found)
+            found_delay = read_delay;
+        end
+      end
+      if (found)
+        step($sformatf("bank %0d: PRE exactly t_ras = 2 after the ACT, read sent %0d cycles after the write, attempt %0d",
+                       bank, found_delay, attempts));
+      else
+        bench_error($sformatf("bank %0d: no PRE came exactly t_ras = 2 after its ACT in %0d attempts, shortest %0d cycles",
+                              bank, attempts, u_ddr2.pre_gap_least[bank]));
+    end
+    u_host.write_hold = 1'b0;
+    reload_timing(saved);
+    check_registers("t_ras bound");
+  endtask
+
+  // APB transfers back to back, apb_psel held high from each access phase into the next setup phase
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit          error;
+    bit          error_allowed;
+    int          waits;
+  } apb_op_t;
+
+  localparam int WAITS_NONE = 0;
+  localparam int WAITS_SOME = 1;
+  localparam int WAITS_ANY  = 2;
+
+  logic [5:0]  shadow_irq_enable;
+  logic [5:0]  shadow_irq_status;
+  logic [31:0] shadow_timing[4];
+  logic [31:0] shadow_fault;
+  logic [31:0] shadow_count[5];
+
+  function automatic apb_op_t apb_op(bit write, logic [11:0] addr, logic [31:0] data, logic [31:0] expected,
+                                     bit error, int waits);
+    apb_op_t op;
+    op.write = write;
+    op.addr = addr;
+    op.data = data;
+    op.expected = expected;
+    op.error = error;
+    op.error_allowed = 1'b0;
+    op.waits = waits;
+    return op;
+  endfunction
+
+  // value a timing register holds after a write, each field raised to its minimum
+  function automatic logic [31:0] timing_stored(int index, logic [31:0] value);
+    int          lsb[4][4] = '{'{0, 8, 16, 24}, '{0, 8, 16, 24}, '{0, 8, 16, 24}, '{0, 16, 0, 16}};
+    int          width[4][4] = '{'{4, 4, 5, 5}, '{4, 5, 4, 4}, '{4, 4, 4, 4}, '{8, 12, 8, 12}};
+    int          minimum[4][4] = '{'{1, 1, 2, 1}, '{1, 1, 1, 1}, '{1, 1, 1, 4}, '{1, 64, 1, 64}};
+    logic [31:0] stored;
+    stored = '0;
+    for (int f = 0; f < 4; f++) begin
+      int field;
+      field = int'((value >> lsb[index][f]) & ((32'h1 << width[index][f]) - 1));
+      if (field < minimum[index][f])
+        field = minimum[index][f];
+      stored |= 32'(field) << lsb[index][f];
+    end
+    return stored;
+  endfunction
+
+  function automatic logic [31:0] status_expected();
+    return {28'd0, 1'b1, u_board.u_model.fatal, 2'b11};
+  endfunction
+
+  // one transfer to a random register, and the value it must read back
+  function automatic apb_op_t apb_random_op();
+    logic [31:0] value;
+    bit          write;
+    int          index;
+    logic [11:0] unlisted[4] = '{12'h01C, 12'h030, 12'h054, 12'hFFC};
+    value = random_next(random_state);
+    write = random_percent(random_state, 50);
+    case (random_range(random_state, 0, 11))
+      0: return apb_op(1'b0, REG_ID | 12'(random_range(random_state, 0, 3)), 32'h0, ID_VALUE, 1'b0, WAITS_NONE);
+      1: begin
+        if (write)
+          shadow_irq_enable = value[5:0];
+        return apb_op(write, REG_IRQ_ENABLE, value, {26'd0, shadow_irq_enable}, 1'b0, WAITS_NONE);
+      end
+      2, 3: begin
+        index = random_range(random_state, 0, 3);
+        if (write)
+          shadow_timing[index] = timing_stored(index, value);
+        return apb_op(write, REG_TIMING0 + 12'(4 * index), value, shadow_timing[index], 1'b0, WAITS_NONE);
+      end
+      4: return apb_op(1'b0, REG_STATUS, 32'h0, status_expected(), 1'b0, WAITS_SOME);
+      5: begin
+        if (write)
+          shadow_irq_status &= ~value[5:0];
+        return apb_op(write, REG_IRQ_STATUS, value, {26'd0, shadow_irq_status}, 1'b0, WAITS_SOME);
+      end
+      6: begin
+        // keep the arm bits clear, so that no fault waits for later traffic
+        value &= 32'hFFFF_FFF0;
+        if (write)
+          shadow_fault = value & 32'h000F_1F00;
+        return apb_op(write, REG_FAULT, value, shadow_fault, 1'b0, WAITS_SOME);
+      end
+      7: return apb_op(write, REG_CTRL, value & 32'hFFFF_FFFC, 32'h0, 1'b0, WAITS_SOME);
+      8, 9: begin
+        index = random_range(random_state, 0, 4);
+        if (write)
+          shadow_count[index] = 32'h0;
+        return apb_op(write, REG_CNT_CRC + 12'(4 * index), value, shadow_count[index], 1'b0, WAITS_SOME);
+      end
+      10: return apb_op(1'b1, REG_CMD, value, 32'h0, 1'b1, WAITS_SOME);
+      default: return apb_op(write, unlisted[random_range(random_state, 0, 3)], value, 32'h0, 1'b1, WAITS_ANY);
+    endcase
+  endfunction
+
+  task automatic apb_chain(apb_op_t ops[$], string what, output int first_waits);
+    int held_before;
+    while (u_apb.busy)
+      @(u_apb.free_toggle);
+    u_apb.busy = 1'b1;
+    held_before = u_apb.held_setups;
+    u_apb.chain_write.delete();
+    u_apb.chain_addr.delete();
+    u_apb.chain_wdata.delete();
+    foreach (ops[i]) begin
+      u_apb.chain_write.push_back(ops[i].write);
+      u_apb.chain_addr.push_back(ops[i].addr);
+      u_apb.chain_wdata.push_back(ops[i].data);
+    end
+    u_apb.chain_toggle = ~u_apb.chain_toggle;
+    @(u_apb.chain_done);
+    u_apb.busy = 1'b0;
+    u_apb.free_toggle = ~u_apb.free_toggle;
+    first_waits = -1;
+    if (u_apb.chain_aborted || u_apb.chain_waits.size() != ops.size()) begin
+      bench_error($sformatf("%s: chain of %0d transfers cut off after %0d", what, ops.size(), u_apb.chain_waits.size()));
+      return;
+    end
+    first_waits = u_apb.chain_waits[0];
+    if (u_apb.held_setups - held_before != ops.size() - 1)
+      bench_error($sformatf("%s: %0d of %0d setup phases followed an access phase with apb_psel high", what,
+                            u_apb.held_setups - held_before, ops.size() - 1));
+
+    // judge each transfer at the end of its access phase
+    foreach (ops[i]) begin
+      string name;
+      string kind;
+      bit    error;
+      if (ops[i].write)
+        kind = "write";
+      else
+        kind = "read";
+      name = $sformatf("%s: %s 0x%03h, transfer %0d of %0d with apb_psel held", what, kind, ops[i].addr, i + 1, ops.size());
+      error = u_apb.chain_error[i];
+      if (error !== ops[i].error && !(error && ops[i].error_allowed))
+        bench_error($sformatf("%s: pslverr %b, expected %b", name, error, ops[i].error));
+      else if (!ops[i].write && !error && u_apb.chain_rdata[i] !== ops[i].expected)
+        bench_error($sformatf("%s: reads 0x%08h, expected 0x%08h", name, u_apb.chain_rdata[i], ops[i].expected));
+      if ((ops[i].write || error) && u_apb.chain_rdata[i] !== 32'h0)
+        bench_error($sformatf("%s: apb_prdata 0x%08h at its end", name, u_apb.chain_rdata[i]));
+      if (ops[i].waits == WAITS_NONE && u_apb.chain_waits[i] != 0)
+        bench_error($sformatf("%s: %0d wait states, expected none", name, u_apb.chain_waits[i]));
+      if (ops[i].waits == WAITS_SOME && u_apb.chain_waits[i] == 0)
+        bench_error($sformatf("%s: no wait state for a core register", name));
+    end
+  endtask
+
+  task automatic apb_shadow_load();
+    shadow_irq_enable = irq_enable_value;
+    shadow_irq_status = u_board.u_model.irq_expected;
+    for (int i = 0; i < 4; i++)
+      shadow_timing[i] = timing_register(timing_loaded, i);
+    shadow_fault = 32'h0;
+    shadow_count[0] = u_board.u_model.saturate(u_board.u_model.cnt_crc);
+    shadow_count[1] = u_board.u_model.saturate(u_board.u_model.cnt_recheck);
+    shadow_count[2] = u_board.u_model.saturate(u_board.u_model.cnt_corr);
+    shadow_count[3] = u_board.u_model.saturate(u_board.u_model.cnt_uncorr);
+    shadow_count[4] = u_board.u_model.saturate(u_board.u_model.cnt_lane_ovf);
+  endtask
+
+  // hand the cleared counters and interrupt bits to the model, and restore the APB registers
+  task automatic apb_shadow_restore();
+    u_board.u_model.irq_expected = shadow_irq_status;
+    if (shadow_count[0] == 0) u_board.u_model.cnt_crc = 0;
+    if (shadow_count[1] == 0) u_board.u_model.cnt_recheck = 0;
+    if (shadow_count[2] == 0) u_board.u_model.cnt_corr = 0;
+    if (shadow_count[3] == 0) u_board.u_model.cnt_uncorr = 0;
+    if (shadow_count[4] == 0) u_board.u_model.cnt_lane_ovf = 0;
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_TIMING0 + 12'(4 * i), timing_register(timing_loaded, i));
+    reg_write(REG_IRQ_ENABLE, 32'(irq_enable_value));
+    reg_write(REG_FAULT, 32'h0);
+  endtask
+
+  task automatic apb_hold_steps();
+    apb_op_t     ops[$];
+    logic [31:0] value;
+    int          waits;
+    int          ending_edge;
+    int          waits_seen[6];
+    logic [11:0] first_addr[4] = '{REG_ID, REG_IRQ_ENABLE, REG_TIMING0, REG_STATUS};
+
+    host_settings(1'b1, 0, 0, 100);
+    quiesce(4000, "traffic before the APB chains");
+    apb_shadow_load();
+
+    // write each register and read it back at once
+    step("apb_psel held: each writable register written, then read back in the next transfer");
+    ops.delete();
+    ops.push_back(apb_op(1'b0, REG_ID, 32'h0, ID_VALUE, 1'b0, WAITS_NONE));
+    ops.push_back(apb_op(1'b0, REG_ID, 32'h0, ID_VALUE, 1'b0, WAITS_NONE));
+    ops.push_back(apb_op(1'b0, REG_STATUS, 32'h0, status_expected(), 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b0, REG_STATUS, 32'h0, status_expected(), 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b0, REG_ID, 32'h0, ID_VALUE, 1'b0, WAITS_NONE));
+    ops.push_back(apb_op(1'b1, REG_IRQ_ENABLE, 32'hFFFF_FF15, 32'h0, 1'b0, WAITS_NONE));
+    ops.push_back(apb_op(1'b0, REG_IRQ_ENABLE, 32'h0, 32'h15, 1'b0, WAITS_NONE));
+    shadow_irq_enable = 6'h15;
+    for (int i = 0; i < 4; i++) begin
+      value = random_next(random_state);
+      shadow_timing[i] = timing_stored(i, value);
+      ops.push_back(apb_op(1'b1, REG_TIMING0 + 12'(4 * i), value, 32'h0, 1'b0, WAITS_NONE));
+      ops.push_back(apb_op(1'b0, REG_TIMING0 + 12'(4 * i), 32'h0, shadow_timing[i], 1'b0, WAITS_NONE));
+    end
+    ops.push_back(apb_op(1'b1, REG_FAULT, 32'hFFFF_FFF0, 32'h0, 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b0, REG_FAULT, 32'h0, 32'h000F_1F00, 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b1, REG_FAULT, 32'h0005_0A00, 32'h0, 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b0, REG_FAULT, 32'h0, 32'h0005_0A00, 1'b0, WAITS_SOME));
+    shadow_fault = 32'h0005_0A00;
+    for (int i = 0; i < 5; i++) begin
+      ops.push_back(apb_op(1'b1, REG_CNT_CRC + 12'(4 * i), 32'hFFFF_FFFF, 32'h0, 1'b0, WAITS_SOME));
+      ops.push_back(apb_op(1'b0, REG_CNT_CRC + 12'(4 * i), 32'h0, 32'h0, 1'b0, WAITS_SOME));
+      shadow_count[i] = 32'h0;
+    end
+    ops.push_back(apb_op(1'b1, REG_IRQ_STATUS, 32'h3F, 32'h0, 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b0, REG_IRQ_STATUS, 32'h0, 32'h0, 1'b0, WAITS_SOME));
+    shadow_irq_status = '0;
+    ops.push_back(apb_op(1'b1, REG_CTRL, 32'h0, 32'h0, 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b0, REG_CTRL, 32'h0, 32'h0, 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b1, REG_CMD, 32'h1, 32'h0, 1'b1, WAITS_SOME));
+    ops.push_back(apb_op(1'b0, 12'h01C, 32'h0, 32'h0, 1'b1, WAITS_ANY));
+    ops.push_back(apb_op(1'b0, REG_FAULT, 32'h0, 32'h0005_0A00, 1'b0, WAITS_SOME));
+    ops.push_back(apb_op(1'b1, 12'h030, 32'hFFFF_FFFF, 32'h0, 1'b1, WAITS_ANY));
+    ops.push_back(apb_op(1'b0, REG_IRQ_ENABLE, 32'h0, 32'h15, 1'b0, WAITS_NONE));
+    apb_chain(ops, "register pairs", waits);
+
+    // random chains over every register
+    for (int chain = 0; chain < 6; chain++) begin
+      step($sformatf("apb_psel held: chain %0d of 40 random transfers", chain));
+      ops.delete();
+      for (int i = 0; i < 40; i++)
+        ops.push_back(apb_random_op());
+      apb_chain(ops, $sformatf("random chain %0d", chain), waits);
+    end
+    apb_shadow_restore();
+    check_registers("APB chains");
+
+    // start a chain in each of the first cycles after rst_apb_n, released just after or just before an edge
+    waits_seen = '{default: -1};
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        for (int first = 0; first < 4; first++) begin
+          rst_apb_n = 1'b0;
+          irq_enable_value = 6'h3F;
+          #(100.0);
+          @(posedge apb_clk);
+          if (phase == 0) begin
+            #(1.0);
+            rst_apb_n = 1'b1;
+          end else begin
+            #(u_clocks.apb_period_ns - 1.0);
+            rst_apb_n = 1'b1;
+            @(posedge apb_clk);
+          end
+          repeat (delay) @(posedge apb_clk);
+          ops.delete();
+          case (first)
+            0: ops.push_back(apb_op(1'b0, REG_ID, 32'h0, ID_VALUE, 1'b0, WAITS_ANY));
+            1: ops.push_back(apb_op(1'b1, REG_IRQ_ENABLE, 32'h2A, 32'h0, 1'b0, WAITS_ANY));
+            2: ops.push_back(apb_op(1'b0, REG_TIMING0, 32'h0, 32'h0504_0202, 1'b0, WAITS_ANY));
+            default: begin
+              ops.push_back(apb_op(1'b0, REG_STATUS, 32'h0, status_expected(), 1'b0, WAITS_ANY));
+              ops[0].error_allowed = 1'b1;
+            end
+          endcase
+          ops.push_back(apb_op(1'b0, REG_IRQ_ENABLE, 32'h0, first == 1 ? 32'h2A : 32'h3F, 1'b0, WAITS_NONE));
+          ops.push_back(apb_op(1'b0, REG_ID, 32'h0, ID_VALUE, 1'b0, WAITS_NONE));
+          ops.push_back(apb_op(1'b1, REG_IRQ_ENABLE, 32'h3F, 32'h0, 1'b0, WAITS_NONE));
+          ops.push_back(apb_op(1'b0, REG_STATUS, 32'h0, status_expected(), 1'b0, WAITS_SOME));
+          ops.push_back(apb_op(1'b0, REG_TIMING3, 32'h0, 32'h0138_0010, 1'b0, WAITS_NONE));
+          apb_chain(ops, $sformatf("setup phase in cycle %0d after rst_apb_n (release %s an edge), first access to 0x%03h",
+                                   delay, phase == 0 ? "after" : "before", first_addr[first]), waits);
+          // expect the first two edges after the release to be ignored
+          ending_edge = delay + (phase == 0 ? 1 : 2);
+          if (first != 3 && waits != (ending_edge <= 2 ? 3 - ending_edge : 0))
+            bench_error($sformatf("APB register access whose setup phase ends at edge %0d after rst_apb_n: %0d wait states, expected %0d",
+                                  ending_edge, waits, ending_edge <= 2 ? 3 - ending_edge : 0));
+          if (first != 3)
+            waits_seen[ending_edge] = waits;
+        end
+      end
+    end
+    step($sformatf("first APB register access, setup phase ending at edge 1 to 5 after rst_apb_n: %0d, %0d, %0d, %0d, %0d wait states",
+                   waits_seen[1], waits_seen[2], waits_seen[3], waits_seen[4], waits_seen[5]));
+    apb_shadow_load();
+    apb_shadow_restore();
+    check_registers("APB after rst_apb_n");
+  endtask
+
   // capture mode: scan_mode high and scan_en low, every clock from scan_clk
   task automatic capture_switch(bit capture);
     rst_apb_n = 1'b0;
@@ -2370,6 +2760,8 @@ module tb_dmc;
       "slot_reuse":  slot_reuse_steps();
       "faw":         faw_steps();
       "open_rows":   open_rows_steps();
+      "tras_bound":  tras_bound_steps();
+      "apb_hold":    apb_hold_steps();
       default:       capture_steps();
     endcase
   endtask
@@ -2437,8 +2829,8 @@ module tb_dmc;
       "reset_transfer": test_reset_transfer();
       "random":         test_random();
       "reset_random":   test_reset_random();
-      "starve", "starve_read", "short_tras", "slot_reuse", "faw", "open_rows", "capture":
-                        test_alone(test_name);
+      "starve", "starve_read", "short_tras", "slot_reuse", "faw", "open_rows", "capture", "tras_bound",
+      "apb_hold":       test_alone(test_name);
       default:          bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
