@@ -153,3 +153,32 @@ once on its bad input, and each failed for the expected reason:
    FAIL LEF size (100.0, 100.0) is not the die's 2248.895 by 1506.005
    FAIL host_rd_valid: latest clock-to-output at ff_n40C_1v95 9.000 ns not below ss_100C_1v60 4.210 ns
    bad inputs: the view check failed as it must
+
+Recovered layout
+----------------
+
+The whole sign-off of the recovered layout of commit ``cf57a63`` (``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone where the lock is
+compared) printed these check lines before DRC had finished:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 11 s
+   PASS  design       14 of 14 items passed, 16 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  equiv        6 of 6 items passed, 193 s
+   PASS  crossings    12 of 12 items passed, 295 s
+   PASS  bench        20 of 20 items passed, 442 s
+   PASS  slack        45 of 45 items passed, 629 s
+   PASS  ir           2 of 2 items passed, 825 s
+   PASS  clocks       22 of 22 items passed, 869 s
+   PASS  mutants      2 of 2 items passed, 961 s
+   PASS  lvs          10 of 10 items passed, 1268 s
+
+Placement, grid, antenna, parasitics, power, electrical, macros, corners,
+coverage, gatesim, routing, constrained, exceptions, sdc and rtl passed as
+well. DRC, the goals, the record and the verdict were not in when these
+records were written, and the own checks of that run had not started.
