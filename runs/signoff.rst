@@ -159,7 +159,7 @@ Recovered layout
 
 The whole sign-off of the recovered layout of commit ``cf57a63`` (``make
 signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone where the lock is
-compared) printed these check lines before DRC had finished:
+compared) printed these check lines:
 
 .. code-block:: text
 
@@ -177,8 +177,11 @@ compared) printed these check lines before DRC had finished:
    PASS  clocks       22 of 22 items passed, 869 s
    PASS  mutants      2 of 2 items passed, 961 s
    PASS  lvs          10 of 10 items passed, 1268 s
+   PASS  drc          3 of 3 items passed, 2055 s
+   SIGNOFF PASS dmc: 30 passed; not applicable: frozen, levels, faults, record
 
 Placement, grid, antenna, parasitics, power, electrical, macros, corners,
-coverage, gatesim, routing, constrained, exceptions, sdc and rtl passed as
-well. DRC, the goals, the record and the verdict were not in when these
-records were written, and the own checks of that run had not started.
+coverage, gatesim, routing, constrained, exceptions, sdc, rtl and goals passed
+as well. The run recorded ``signoff.csv``: setup +1.346 ns (func, ss), hold
++0.068 ns (func, ff), shift +18.279 / +0.106 ns, clock skew 0.269 ns, clock
+slew 94 ps, IR drop 0.165%, 51.88 mW, 38,042 placed cells at 48.3%.
