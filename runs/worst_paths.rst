@@ -506,3 +506,97 @@ Not run or not checked
 * The flow's own ``6_final.odb`` cannot be read by openroad (schema revision 0.139 against 0.129), so the script read ``6_final.def`` with the LEFs. An earlier version of the script gave the same functional setup figures on sign-off's exported ``final.odb`` (read with ``read_db``) as on the DEF.
 * 258 of 55,339 drivers have no parasitics in either SPEF. They are mostly unused SRAM outputs, tie cells, antenna loads and the unread APB inputs.
 * Only class membership and slack are checked. The ``Limited by`` column is read from the reports by hand.
+
+Recovered layout
+----------------
+
+``make worst-paths`` on the signed-off layout of commit ``cf57a63``, with
+sign-off's parasitics, gave the worst path of each class below (slack in ns).
+The block's worst figures equal sign-off's (+1.346 setup, +0.068 hold, shift
++18.279). The excerpts above are of the earlier layout of commit ``68c709e``
+and are not yet renewed. The pick and the scheduler's command register still
+limit setup, as before, and the host inputs now limit hold at the fast corner
+(``host_wr_data[10]`` into the write path's input register).
+
+.. code-block:: text
+
+   mode and corner: func_ss_100C_1v60
+   class                                            delay  slack ns  startpoint -> endpoint 
+   Register to register on core_clk               max      1.346
+   Queue to scheduler through the pick            max      1.378
+   SRAM read, from the SRAM clock pins            max      4.414
+   SRAM write, into the write port                max      7.501
+   SRAM read address, into the read port          max      5.651
+   Host inputs                                    max      1.388
+   Host outputs                                   max      3.414
+   PHY outputs                                    max      4.575
+   Lane inputs                                    max      1.375
+   APB inputs                                     max      5.267
+   APB outputs                                    max      8.012
+   Reset ports to the clear pins                  max      8.194
+   Gray pointers, lane to core                    max      4.156
+   Gray pointers, core to lane                    max      3.954
+   Elastic buffer words, lane to core             max      8.947
+   Handshake and interrupt status, APB to core    max     10.860
+   Handshake and interrupt status, core to APB    max     10.576
+   Held data, APB to core                         max      4.581
+   Held data, core to APB                         max      6.216
+   Reset release to the core and APB clears       max      5.928
+   Lane clears from the core                      max     10.384
+   mode and corner: func_ff_n40C_1v95
+   class                                            delay  slack ns  startpoint -> endpoint 
+   Register to register on core_clk               min      0.153
+   Queue to scheduler through the pick            min      0.306
+   SRAM read, from the SRAM clock pins            min      6.522
+   SRAM write, into the write port                min      0.179
+   SRAM read address, into the read port          min      0.356
+   Host inputs                                    min      0.068
+   Host outputs                                   min      0.246
+   PHY outputs                                    min      0.221
+   Lane inputs                                    min      0.208
+   APB inputs                                     min      0.144
+   APB outputs                                    min      0.244
+   Reset ports to the clear pins                  max      9.317
+   Gray pointers, lane to core                    max      5.458
+   Gray pointers, core to lane                    max      5.409
+   Elastic buffer words, lane to core             max     11.507
+   Handshake and interrupt status, APB to core    max     12.020
+   Handshake and interrupt status, core to APB    max     11.939
+   Held data, APB to core                         max      8.324
+   Held data, core to APB                         max      8.877
+   Reset release to the core and APB clears       min      0.174
+   Lane clears from the core                      max     11.724
+   mode and corner: shift_ss_100C_1v60
+   class                                            delay  slack ns  startpoint -> endpoint 
+   Register to register on scan_clk               max     28.846
+   Queue to scheduler through the pick            max     28.878
+   SRAM read, from the SRAM clock pins            max     18.279
+   SRAM write, into the write port                max     35.001
+   SRAM read address, into the read port          max     33.151
+   Host inputs                                    max     36.101
+   Host outputs                                   max     37.776
+   PHY outputs                                    max     37.117
+   Lane inputs                                    max     32.638
+   APB inputs                                     max     35.809
+   APB outputs                                    max     38.416
+   Reset ports to the clear pins                  max     33.356
+   Scan chain, register to register               max     36.166
+   Scan inputs                                    max     25.320
+   Scan outputs                                   max     26.298
+   mode and corner: shift_ff_n40C_1v95
+   class                                            delay  slack ns  startpoint -> endpoint 
+   Register to register on scan_clk               min      0.134
+   Queue to scheduler through the pick            min      0.306
+   SRAM read, from the SRAM clock pins            min     20.226
+   SRAM write, into the write port                min      0.179
+   SRAM read address, into the read port          min      0.356
+   Host inputs                                    max     38.795
+   Host outputs                                   max     39.273
+   PHY outputs                                    max     39.076
+   Lane inputs                                    max     37.547
+   APB inputs                                     max     38.668
+   APB outputs                                    max     39.496
+   Reset ports to the clear pins                  max     37.560
+   Scan chain, register to register               min      0.106
+   Scan inputs                                    min      0.123
+   Scan outputs                                   min      0.288
