@@ -124,6 +124,14 @@ layout as run 41.
      - 3 (18)
      - 0 router markers
      - 54,758 / 51.5% (sign-off)
+   * - release ``cf57a63``
+     - slew plan, QUEUE_DEPTH 24, density 0.375, lane fences at 18%
+     - GDS, whole sign-off with the lock compared (SIGNOFF PASS), views
+     - +1.346 / 0 (sign-off, ss)
+     - +0.068 (sign-off, ff)
+     - 0 (0)
+     - 0 router markers
+     - 38,042 / 48.3% (sign-off)
 
 The runs below used the netlist with the seventh clock gate (commit
 ``da79557``), runs 39 and 40 the pick's turnaround rule as well, and run 41
