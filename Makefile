@@ -25,7 +25,7 @@ help:
 	@echo "make check-floorplan"
 	@echo "make eqcheck-placed  placed netlist equal to the RTL"
 	@echo "make route        flow through detailed routing, fill and GDS"
-	@echo "make handoff      hand-off LEF, Liberty and SDC of the routed layout, with their check"
+	@echo "make handoff      hand-off GDS, LEF, Liberty, netlist, SPEF and SDC, with the view check"
 	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
 	@echo "make signoff      whole sign-off of the routed layout and the own checks"
 	@echo "make inventory    cells of the routed layout by stage, region and limit served"
@@ -121,8 +121,26 @@ ci: check-codes bench synth place check-floorplan early eqcheck-placed
 	@echo "ci: done"
 
 # Hand-off views of the routed layout
+# The GDS and the netlist are the flow's, and each corner's parasitics are
+# those that its timing model was written from.
+HANDOFF_FILES = $(VIEWS_DIR)/dmc.gds $(VIEWS_DIR)/dmc.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dmc_$(corner).spef)
+
 .PHONY: handoff
-handoff: check-views
+handoff: check-views $(HANDOFF_FILES)
+	@echo "handoff: views in $(VIEWS_DIR)"
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES) $(HANDOFF_FILES))
+
+$(VIEWS_DIR)/dmc.gds: $(FLOW_RESULTS)/6_final.gds
+	cp $< $@
+
+$(VIEWS_DIR)/dmc.v: $(FLOW_RESULTS)/6_final.odb
+	test -s $(FLOW_RESULTS)/6_final.v
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(VIEWS_DIR)/dmc_%.spef: $(VIEWS_DIR)/dmc_%.lib
+	test -s $(VIEWS_WORK)/lib_$*/dmc_$*.spef
+	cp $(VIEWS_WORK)/lib_$*/dmc_$*.spef $@
 
 # Own checks and the view check on bad inputs, each of which must fail
 .PHONY: bad-inputs
