@@ -84,7 +84,8 @@ echo "sram slew: $(CHECKS_DEF), corner $(1), log in $(CHECKS_DIR)/sram/sram_slew
   status=0; $(call CHECKS_LAYOUT_ENV,$(1)) CHECK_DEF=$(CHECKS_DEF) CHECK_SDC=constraints/dmc_func.sdc \
     CHECK_SRAM_SLEW=$(CHECKS_SRAM_SLEW) CHECK_WORK=$(CHECKS_DIR)/sram \
     timeout 1800 $(CHECKS_OPENROAD) scripts/sram_slew.tcl > $(CHECKS_DIR)/sram/sram_slew_$(1).log 2>&1 || status=$$?; \
-  grep -e '^SRAM' -e '^FAIL' -e '^FIGURE' $(CHECKS_DIR)/sram/sram_slew_$(1).log | head -12; \
+  grep -e '^FAIL' $(CHECKS_DIR)/sram/sram_slew_$(1).log | head -12; \
+  grep -e '^SRAM' -e '^FIGURE' $(CHECKS_DIR)/sram/sram_slew_$(1).log; \
   test $$status -eq 0 && grep -q '^SRAM SLEW PASS' $(CHECKS_DIR)/sram/sram_slew_$(1).log || failed="$$failed $(1)"; \
   
 endef
