@@ -116,13 +116,18 @@ behind a gate but does not stop it, and the idle figure stayed level.
      - 4.472
      - 35.027
      - 12.77%
+   * - release 1.0, ``512da17`` (queue depth 24)
+     - 4.242
+     - 33.049
+     - 12.84%
 
-In the release layout's idle window the clock network takes 2.03 mW, the
-sequential cells 1.64 mW and the rest 0.80 mW:
+In the idle window of release 1.0 the clock network takes 2.12 mW, the
+sequential cells 1.64 mW and the rest 0.48 mW:
 
 .. code-block:: text
 
-   FIGURE idle_power_mw 4.472
-   FIGURE load_power_mw 35.027
-   FIGURE idle_power_pct 12.77
+   window   sequential combinational        clock standard cells     macros
+   idle          1.643        0.477        2.122          4.242      0.057
+   load         15.485        6.425       11.139         33.049     12.316
+   FIGURE idle_power_pct 12.84
    IDLE POWER PASS

@@ -1,11 +1,12 @@
 Worst paths by class
 ====================
 
-The figures below come from the commit ``68c709e`` release layout, the routed
-layout that the whole sign-off passed. They are read with sign-off's own
+The figures below come from the layout of release 1.0 (commit ``512da17``),
+the routed layout that the whole sign-off passed. It is the same layout as
+that of commit ``cf57a63``, since the later commits changed only documents,
+records and the hand-off target. The paths are read with sign-off's own
 parasitics of each corner, with setup at ss_100C_1v60 and hold at
-ff_n40C_1v95, in both modes. These excerpts will be renewed on the next
-signed-off layout.
+ff_n40C_1v95, in both modes.
 
 Running the excerpts
 --------------------
@@ -20,21 +21,22 @@ and reported with ``report_checks -format full_clock_expanded -fields {slew cap
 fanout} -digits 3 -group_path_count 1``. A class that matches nothing, or finds
 no timed path, fails the run.
 
-With ``include mk/worst_paths.mk`` in the Makefile, ``make worst-paths`` runs
-the four sessions and ``make worst-paths-bad`` the bad input. The figures here
-were made with the include given on the command line:
+The Makefile includes ``mk/worst_paths.mk``, so ``make worst-paths`` runs the
+four sessions and ``make worst-paths-bad`` the bad input. The reports here were
+made in the release clone of commit ``512da17``, after ``make signoff``:
 
 .. code-block:: text
 
-   make -f Makefile -f mk/worst_paths.mk -j5 worst-paths worst-paths-bad \
-     WORST_FLOW_RESULTS=/var/cache/dmc-rel2-build/flow/results/sky130hd/dmc/base \
-     WORST_SIGNOFF_DIR=/var/cache/dmc-rel2-build/signoff/dmc \
-     WORST_SRAM_VIEWS=/var/cache/dmc-rel2-build/synth/views
+   make worst-paths worst-paths-bad
 
-Each session ran at 4 threads, the five side by side in about 1.5 minutes,
-and the reports are in ``build/worst_paths/<mode>_<corner>.log``. The bad input reads the functional
-classes against the shift constraints, which have no core, lane or APB clock.
-It failed as it must, with 11 classes that match nothing:
+Each session ran at 4 threads, the default of ``WORST_THREADS``, one after the
+other, and the reports are in ``build/worst_paths/<mode>_<corner>.log``. The
+same target on the layout of commit ``cf57a63`` gave the same four reports,
+line for line.
+
+The bad input reads the functional classes against the shift constraints,
+which have no core, lane or APB clock. It failed as it must, with 11 classes
+that match nothing:
 
 .. code-block:: text
 
@@ -58,164 +60,169 @@ launching clock pin, as their ``-ignore_clock_latency`` bounds do.
      - Slack
      - Limited by
    * - Register to register
-     - ``u_scheduler.entry_go_q``, ``u_scheduler.g_bank[5].u_bank.u_act_wait.remaining_q[2]``
-     - 13.225
-     - 14.023
-     - 0.797
-     - 45 cells into the bank timer and 0.43 ns of skew between two gated trees
+     - ``u_scheduler.rd_first_go_q``, ``u_scheduler.cmd_q[56]``
+     - 12.942
+     - 14.288
+     - 1.346
+     - 38 cells into the command register, and 0.483 ns of skew between two gated trees
    * - Queue to scheduler through the pick
-     - ``u_req_queue.oldest_miss_q[7]``, ``u_scheduler.g_bank[4].u_bank.u_act_wait.remaining_q[1]``
-     - 13.156
-     - 14.075
-     - 0.919
-     - logic depth of the pick, 0.27 ns of skew
+     - ``u_req_queue.oldest_miss_q[1]``, ``u_scheduler.cmd_q[57]``
+     - 12.602
+     - 13.981
+     - 1.378
+     - logic depth of the pick (``o21a_1`` of 0.741, ``o31a_1`` of 0.715), 0.384 ns of skew
    * - SRAM read
-     - ``u_read_path.u_rb1.u_macro`` (clk1), ``u_read_path.rd_capture_q[41]``
-     - 9.866
-     - 14.337
-     - 4.471
-     - launch on the falling edge, clock-to-out 0.402
+     - ``u_read_path.u_rb2.u_macro`` (clk1), ``u_read_path.rd_capture_q[94]``
+     - 9.867
+     - 14.282
+     - 4.414
+     - launch on the falling edge, clock-to-out 0.394
    * - SRAM write port
-     - ``u_read_path.u_issue.rb_wr_addr[4]``, ``u_read_path.u_rb0.u_macro/addr0[4]``
-     - 5.990
-     - 14.499
-     - 8.508
+     - ``u_read_path.u_issue.rb_wr_addr[3]``, ``u_read_path.u_rb0.u_macro/addr0[3]``
+     - 7.051
+     - 14.552
+     - 7.501
      - nothing near
    * - SRAM read address
-     - ``u_read_path.u_return.rd_pos_q[3]``, ``u_read_path.u_rb2.u_macro/csb1``
-     - 7.524
-     - 14.473
-     - 6.949
-     - select decode (``and4_2``, 0.721)
+     - ``u_read_path.u_return.rd_pos_q[4]``, ``u_read_path.u_rb0.u_macro/csb1``
+     - 8.906
+     - 14.557
+     - 5.651
+     - select decode (``nand4_1``, 0.617) and two ``inv_1`` of 0.704 and 0.754
    * - Host inputs
-     - ``host_wr_valid``, ``u_write_path.cg_en``
-     - 12.893
-     - 13.973
-     - 1.079
-     - port budget, and an ``or4_1`` of 1.342 in the gate enable
+     - ``host_wr_valid``, ``u_write_path.u_arrival.count_q[5]``
+     - 12.552
+     - 13.940
+     - 1.388
+     - port budget of 6.5 ns, and an ``or2b_4`` of 0.802 on the way into the arrival counter
    * - Host outputs
-     - ``u_write_path.host_wr_ready``, ``host_wr_ready``
-     - 4.679
-     - 8.415
-     - 3.736
+     - ``u_read_path.u_return.host_rd_valid``, ``host_rd_valid``
+     - 5.001
+     - 8.416
+     - 3.414
      - port budget of 6.5 ns
    * - PHY outputs
-     - ``u_formatter.phy_addr[3]``, ``phy_addr[3]``
-     - 6.088
-     - 10.415
-     - 4.328
-     - port budget of 4.5 ns, the wire south
+     - ``u_formatter.phy_addr[8]``, ``phy_addr[8]``
+     - 5.840
+     - 10.416
+     - 4.575
+     - port budget of 4.5 ns, clock-to-out 1.211 into 0.125 pF
    * - Lane inputs
-     - ``lane2_valid``, ``u_lane2.ebuf_data[250]``
-     - 12.229
-     - 12.821
-     - 0.591
-     - hold repair, three ``dlygate4sd3_1`` of 3.54 ns together
+     - ``lane0_valid``, ``u_lane0.ebuf_data[169]``
+     - 11.420
+     - 12.795
+     - 1.375
+     - hold repair, three ``dlygate4sd3_1`` of 3.511 ns together
    * - APB inputs
-     - ``apb_paddr[11]``, ``u_apb_regs.u_apb_end.state_q[1]``
-     - 16.323
-     - 20.251
-     - 3.928
-     - address decode (``or4bb_4``, 1.194)
+     - ``apb_paddr[5]``, ``u_apb_regs.u_apb_end.state_q[1]``
+     - 15.035
+     - 20.302
+     - 5.267
+     - 10 ns input delay, address decode (``nor4_1``, 0.518)
    * - APB outputs
-     - ``u_apb_regs.u_apb_end.apb_prdata[28]``, ``apb_prdata[28]``
-     - 2.883
-     - 11.020
-     - 8.137
+     - ``u_apb_regs.u_apb_end.apb_pready``, ``apb_pready``
+     - 3.094
+     - 11.106
+     - 8.012
      - nothing near
    * - Reset ports
-     - ``rst_core_n``, ``u_apb_regs.u_handshake_rst_core.stage2_q`` (RESET_B)
-     - 4.101
-     - 10.368
-     - 6.267
+     - ``rst_core_n``, ``u_apb_regs.u_handshake_rst_core.stage1_q`` (RESET_B)
+     - 2.112
+     - 10.305
+     - 8.194
      - 10 ns bound
    * - Gray pointers, lane to core
-     - ``u_lane1.wr_ptr_gray[3]``, ``u_read_path.u_align.g_lane[1].u_wr_ptr_sync.stage1_q[3]``
-     - 1.151
-     - 5.328
-     - 4.176
-     - clock-to-out 0.850 against the 6.0 ns bound
+     - ``u_lane2.wr_ptr_gray[1]``, ``u_read_path.u_align.g_lane[2].u_wr_ptr_sync.stage1_q[1]``
+     - 1.049
+     - 5.205
+     - 4.156
+     - clock-to-out 1.044 against the 6.0 ns bound
    * - Gray pointers, core to lane
-     - ``u_read_path.u_align.rd_ptr_gray[5]``, ``u_lane1.u_rd_ptr_sync.stage1_q[1]``
-     - 1.279
-     - 5.344
-     - 4.065
-     - clock-to-out 0.862 against the 6.0 ns bound
+     - ``u_read_path.u_align.rd_ptr_gray[6]``, ``u_lane1.u_rd_ptr_sync.stage1_q[2]``
+     - 1.404
+     - 5.358
+     - 3.954
+     - clock-to-out 0.873 and a ``dlygate4sd1_1`` of 0.531 against the 6.0 ns bound
    * - Elastic buffer words
-     - ``u_lane0.ebuf_data[96]``, ``u_read_path.u_align.word_q[0]``
-     - 2.821
-     - 12.068
-     - 9.247
+     - ``u_lane2.ebuf_data[144]``, ``u_read_path.u_align.word_q[80]``
+     - 3.096
+     - 12.044
+     - 8.947
      - lane select in the alignment
    * - Handshake, APB to core
      - ``u_apb_regs.u_apb_end.req``, ``u_apb_regs.u_core_end.u_req_sync.stage1_q``
-     - 0.996
-     - 11.861
-     - 10.865
+     - 0.992
+     - 11.852
+     - 10.860
      - nothing near
    * - Handshake, core to APB
      - ``u_apb_regs.u_core_end.ack``, ``u_apb_regs.u_apb_end.u_ack_sync.stage1_q``
-     - 1.345
-     - 11.863
-     - 10.519
+     - 1.283
+     - 11.859
+     - 10.576
      - nothing near
    * - Held data, APB to core
-     - ``u_apb_regs.u_apb_end.held_sel[0]``, ``u_apb_regs.u_core_end.ack_rdata[1]``
-     - 4.844
-     - 9.362
-     - 4.518
-     - register read mux against the 10 ns bound
+     - ``u_apb_regs.u_apb_end.held_sel[0]``, ``u_apb_regs.u_core_end.count_q[4][4]``
+     - 4.709
+     - 9.291
+     - 4.581
+     - select decode of small cells (a ``nand2_1`` into 10 loads, 0.597) against the 10 ns bound
    * - Held data, core to APB
-     - ``u_apb_regs.u_core_end.ack_error``, ``u_apb_regs.u_apb_end.apb_prdata[18]``
-     - 2.917
-     - 9.337
-     - 6.420
+     - ``u_apb_regs.u_core_end.ack_error``, ``u_apb_regs.u_apb_end.apb_prdata[11]``
+     - 3.088
+     - 9.304
+     - 6.216
      - nothing near
    * - Reset release (recovery)
-     - ``u_core_rst_sync.stage2_q``, ``u_write_path.word_q[0]`` (RESET_B)
-     - 10.923
-     - 15.056
-     - 4.134
-     - a chain of 27 buffers and the scan bypass mux, 7.3 ns
+     - ``u_core_rst_sync.stage2_q``, ``u_apb_regs.u_core_end.lane_rst_n[1]`` (RESET_B)
+     - 9.150
+     - 15.078
+     - 5.928
+     - the scan bypass mux and a chain of 17 buffers, 5.694 ns from the synchronizer's output
    * - Lane clears
-     - ``u_apb_regs.u_core_end.lane_rst_n[2]``, ``u_lane2.u_rd_ptr_sync.stage2_q[3]`` (RESET_B)
-     - 3.575
-     - 12.821
-     - 9.246
+     - ``u_apb_regs.u_core_end.lane_rst_n[1]``, ``u_lane1.u_rd_ptr_sync.stage1_q[3]`` (RESET_B)
+     - 2.212
+     - 12.596
+     - 10.384
      - nothing near
 
-The block's worst setup path is the lane input, as sign-off found (+0.591 ns).
-The delay cells that hold repair put on it are three times slower at the slow
-corner than at the fast one:
+The block's worst setup path runs from the scheduler's read-first flag into
+its command register, as sign-off found (+1.346 ns). The pick from the queue
+into the same register follows at +1.378 ns. The data path has 38 cells and no
+gate over 0.59 ns after the clock-to-out of 1.069 ns. The launch and capture
+sit on different gated trees, and the capture clock arrives 0.483 ns earlier:
 
 .. code-block:: text
 
-   Fanout      Cap     Slew    Delay     Time   Description
+        1    0.014    0.105    0.372    0.778 ^ u_cg_free.u_icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+                      0.103    0.000    2.956 ^ u_scheduler.rd_first_go_q$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_4)
+        5    0.033    0.177    1.069    4.025 v u_scheduler.rd_first_go_q$_DFF_PP0_/Q (sky130_fd_sc_hd__sdfrtp_4)
+                                       12.942   data arrival time
+        1    0.043    0.228    0.420   13.567 ^ u_cg_sched.u_icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+                      0.081    0.001   14.973 ^ u_scheduler.cmd_q[56]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_2)
+                               0.039   14.612   clock reconvergence pessimism
+                              -0.324   14.288   library setup time
+                                        1.346   slack (MET)
+
+The lane inputs come next (+1.375 ns). Hold repair put three delay cells on
+``lane0_valid``, and they take 3.511 ns together here. The shift-mode report at
+ff_n40C_1v95 times the same path against its bound, and there the three cells
+take 1.212 ns:
+
+.. code-block:: text
+
                                4.500    4.500 ^ input external delay
-        1    0.003    0.093    1.097    6.358 ^ hold38664/X (sky130_fd_sc_hd__dlygate4sd3_1)
-        1    0.004    0.116    1.205   10.992 v hold38698/X (sky130_fd_sc_hd__dlygate4sd3_1)
-        1    0.005    0.128    1.237   12.229 v hold38699/X (sky130_fd_sc_hd__dlygate4sd3_1)
-                      0.116    0.006   13.682 ^ u_lane2.ebuf_data[250]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sdfxtp_1)
-                                       12.821   data required time
-                                        0.591   slack (MET)
+        1    0.003    0.097    1.092    5.618 ^ hold10577/X (sky130_fd_sc_hd__dlygate4sd3_1)
+        2    0.011    0.207    1.195    7.441 ^ hold10438/X (sky130_fd_sc_hd__dlygate4sd3_1)
+        1    0.006    0.134    1.224   11.189 v hold10612/X (sky130_fd_sc_hd__dlygate4sd3_1)
+                      0.125    0.003   13.637 ^ u_lane0.ebuf_data[169]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                       12.795   data required time
+                                        1.375   slack (MET)
 
-The lane clock reaches the elastic buffer 1.18 ns after its pin, while the
-lane's minimum input delay is 0, so hold repair added about 1.2 ns at the fast
-corner, which became 3.5 ns here.
-
-The core's own worst path runs through the scheduler's timers. Its data path
-has no stage over 0.85 ns, and the launch and capture sit on different gated
-trees:
-
-.. code-block:: text
-
-        1    0.040    0.215    0.476    0.875 ^ u_cg_free.u_icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
-                      0.108    0.002    3.004 ^ u_scheduler.entry_go_q$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_2)
-                                       13.225   data arrival time
-        1    0.063    0.311    0.485   13.638 ^ u_cg_sched.u_icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
-                      0.126    0.001   15.075 ^ u_scheduler.g_bank[5].u_bank.u_act_wait.remaining_q[2]$_DFF_PP0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
-                              -0.690   14.023   library setup time
-                                        0.797   slack (MET)
+The lane clock reaches the elastic buffer 1.137 ns after its edge here, and
+0.485 ns after it at the fast corner (``u_lane0.ebuf_data[47]``), while the
+lane's minimum input delay is 0. That is why hold repair put delay cells on the
+lane inputs.
 
 Functional mode, hold
 ---------------------
@@ -230,95 +237,99 @@ Functional mode, hold
      - Slack
      - Limited by
    * - Register to register
-     - ``u_read_path.u_return.m_pos_q[2]``, ``u_read_path.u_return.b_pos_q[2]``
-     - 1.115
-     - 0.961
-     - 0.154
-     - direct connection, capture clock 0.105 ns later
+     - ``u_formatter.rd_issue_block[17]``, ``u_read_path.u_issue.issue_block_q[17]``
+     - 1.182
+     - 1.030
+     - 0.153
+     - one ``a22o_1`` between, capture clock 0.118 ns later
    * - Queue to scheduler through the pick
-     - ``u_req_queue.crc_q[6]``, ``u_scheduler.cmd_q[37]``
-     - 1.302
-     - 1.008
-     - 0.294
-     - payload select, short
+     - ``u_req_queue.slot_q[8]``, ``u_scheduler.cmd_q[3]``
+     - 1.310
+     - 1.004
+     - 0.306
+     - payload select, two ``a21oi``, short
    * - SRAM read
-     - ``u_write_path.u_wb2.u_macro`` (clk1), ``u_write_path.rd_capture_q[69]``
-     - 7.486
-     - 0.960
-     - 6.526
+     - ``u_read_path.u_rb1.u_macro`` (clk1), ``u_read_path.rd_capture_q[56]``
+     - 7.494
+     - 0.972
+     - 6.522
      - falling-edge launch, nothing near
    * - SRAM write port
-     - ``u_write_path.store_data_q[51]``, ``u_write_path.u_wb1.u_macro/din0[19]``
-     - 1.120
-     - 0.958
-     - 0.162
+     - ``u_write_path.store_data_q[23]``, ``u_write_path.u_wb0.u_macro/din0[23]``
+     - 1.109
+     - 0.930
+     - 0.179
      - no cell between, SRAM clock 0.098 ns later
    * - SRAM read address
-     - ``u_read_path.u_return.rd_pos_q[3]``, ``u_read_path.u_rb1.u_macro/addr1[3]``
-     - 1.303
-     - 0.982
-     - 0.321
-     - short path
+     - ``u_read_path.u_return.rd_pos_q[0]``, ``u_read_path.u_rb2.u_macro/addr1[0]``
+     - 1.343
+     - 0.987
+     - 0.356
+     - short path, two inverters
    * - Host inputs
-     - ``host_wr_data[1]``, ``u_write_path.in_data_q[1]``
-     - 1.154
-     - 1.041
-     - 0.113
-     - minimum input delay 0 at the mean arrival, capture 0.095 ns later
+     - ``host_wr_data[10]``, ``u_write_path.in_data_q[10]``
+     - 1.145
+     - 1.078
+     - 0.068
+     - minimum input delay 0 at the mean arrival, capture 0.144 ns later
    * - Host outputs
-     - ``u_read_path.u_return.host_rd_data[28]``, ``host_rd_data[28]``
-     - 1.264
-     - 0.990
-     - 0.275
+     - ``u_read_path.u_return.host_rd_data[46]``, ``host_rd_data[46]``
+     - 1.228
+     - 0.982
+     - 0.246
      - port budget
    * - PHY outputs
-     - ``u_write_path.phy_wr_data[38]``, ``phy_wr_data[38]``
-     - 1.214
-     - 0.990
-     - 0.224
+     - ``u_write_path.phy_wr_data[83]``, ``phy_wr_data[83]``
+     - 1.203
+     - 0.982
+     - 0.221
      - port budget
    * - Lane inputs
-     - ``lane1_valid``, ``u_lane1.wr_ptr_q[2]``
-     - 0.688
-     - 0.465
-     - 0.224
-     - lane clock latency, met by delay cells
+     - ``lane1_data[29]``, ``u_lane1.ebuf_data[93]``
+     - 0.735
+     - 0.526
+     - 0.208
+     - lane clock latency, met by a ``dlygate4sd3_1`` and three buffers
    * - APB inputs
-     - ``apb_pwdata[24]``, ``u_apb_regs.u_apb_end.timing_q[8]``
-     - 0.685
-     - 0.539
-     - 0.146
+     - ``apb_pwdata[28]``, ``u_apb_regs.u_apb_end.timing_q[57]``
+     - 0.740
+     - 0.596
+     - 0.144
      - minimum input delay 0, short path
    * - APB outputs
-     - ``u_apb_regs.u_apb_end.apb_prdata[8]``, ``apb_prdata[8]``
-     - 0.786
-     - 0.546
-     - 0.240
+     - ``u_apb_regs.u_apb_end.apb_prdata[14]``, ``apb_prdata[14]``
+     - 0.833
+     - 0.588
+     - 0.244
      - port budget
    * - Reset release (removal)
-     - ``u_apb_regs.u_handshake_rst_core.stage2_q``, ``u_apb_regs.u_core_end.ack_rdata[16]`` (RESET_B)
-     - 1.430
-     - 1.284
-     - 0.146
-     - capture clock 0.085 ns later
+     - ``u_apb_regs.u_handshake_rst_apb.stage2_q``, ``u_apb_regs.u_apb_end.req`` (RESET_B)
+     - 0.964
+     - 0.790
+     - 0.174
+     - a ``dlygate4sd1_1`` and a ``mux2_1``, capture clock 0.057 ns later
 
-The block's worst hold path is the host input, as sign-off found (+0.113 ns):
+The block's worst hold path is the host input ``host_wr_data[10]`` into the
+write path's input register, as sign-off found (+0.068 ns):
 
 .. code-block:: text
 
-                      0.040    0.001    0.940 ^ u_write_path.in_data_q[43]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
-                               0.000    0.940 ^ input external delay
-                      0.084    0.006    1.154 ^ u_write_path.in_data_q[1]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
-                      0.037    0.000    1.035 ^ u_write_path.in_data_q[1]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
-                               0.050    1.085   clock uncertainty
-                              -0.044    1.041   library hold time
-                                        0.113   slack (MET)
+                      0.059    0.002    0.932 ^ u_read_path.u_slot_table.block_q[527]$_DFFE_PP_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                               0.000    0.932 ^ input external delay
+        1    0.002    0.017    0.057    1.018 ^ hold10697/X (sky130_fd_sc_hd__buf_2)
+                      0.128    0.003    1.145 ^ u_write_path.in_data_q[10]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+                      0.047    0.001    1.076 ^ u_write_path.in_data_q[10]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                               0.050    1.126   clock uncertainty
+                              -0.049    1.078   library hold time
+                                        0.068   slack (MET)
 
-The first line is the reference pin that the input delay is counted from.
+The first line is the reference pin that the input delay is counted from. The
+input register's clock arrives 0.144 ns after it, and hold repair put only one
+``buf_2`` (0.057 ns) on the path.
 
 The crossings, reset ports and lane clears have no hold check in the
 constraints. The hold run reports them at their max-delay bounds at the fast
-corner instead, where the least slack is 5.405 ns (Gray pointers, core to
+corner instead, where the least slack is 5.409 ns (Gray pointers, core to
 lane).
 
 Shift mode
@@ -339,55 +350,56 @@ SRAM classes show the same paths as in the functional mode.
      - Slack
      - Limited by
    * - SRAM read
-     - ``u_read_path.u_rb1.u_macro`` (clk1), ``u_read_path.rd_capture_q[41]``
-     - 24.514
-     - 42.865
-     - 18.350
+     - ``u_read_path.u_rb2.u_macro`` (clk1), ``u_read_path.rd_capture_q[94]``
+     - 24.549
+     - 42.828
+     - 18.279
      - launch on the falling edge, half of the 40 ns period
    * - Scan inputs
-     - ``scan_in[8]``, ``u_apb_regs.u_apb_end.timing_q[48]`` (SCD)
-     - 17.470
-     - 42.536
-     - 25.066
-     - 10 ns input delay, the wire from the east pins to the APB registers
+     - ``scan_in[8]``, ``u_apb_regs.u_apb_end.timing_q[29]`` (SCD)
+     - 16.966
+     - 42.286
+     - 25.320
+     - 10 ns input delay, and six repeaters on the way to the APB registers
    * - Scan outputs
      - ``u_apb_regs.u_apb_end.apb_irq``, ``scan_out[8]``
-     - 7.794
-     - 33.434
-     - 25.639
+     - 7.181
+     - 33.479
+     - 26.298
      - 10 ns output delay
    * - Register to register
-     - ``u_scheduler.entry_go_q``, ``u_scheduler.g_bank[5].u_bank.u_act_wait.remaining_q[2]``
-     - 14.256
-     - 42.553
-     - 28.297
+     - ``u_scheduler.rd_first_go_q``, ``u_scheduler.cmd_q[56]``
+     - 13.999
+     - 42.846
+     - 28.846
      - the functional path of the setup table
    * - Queue to scheduler through the pick
-     - ``u_req_queue.oldest_miss_q[7]``, ``u_scheduler.g_bank[4].u_bank.u_act_wait.remaining_q[1]``
-     - 14.187
-     - 42.606
-     - 28.419
+     - ``u_req_queue.oldest_miss_q[1]``, ``u_scheduler.cmd_q[57]``
+     - 13.660
+     - 42.538
+     - 28.878
      - the functional path of the setup table
-   * - Reset ports
-     - ``rst_core_n``, ``u_write_path.cg_en`` (SET_B)
-     - 9.155
-     - 40.305
-     - 31.150
-     - the bypass mux, 40 ns bound
    * - Lane inputs
-     - ``lane2_valid``, ``u_lane2.ebuf_data[250]``
-     - 7.729
-     - 39.539
-     - 31.809
+     - ``lane0_valid``, ``u_lane0.ebuf_data[169]``
+     - 6.920
+     - 39.558
+     - 32.638
      - the same delay cells, 40 ns bound
+   * - Reset ports
+     - ``rst_core_n``, ``u_apb_regs.u_core_end.lane_rst_n[1]`` (RESET_B)
+     - 6.996
+     - 40.352
+     - 33.356
+     - the bypass mux and the core reset's 17 buffers, 40 ns bound
    * - Scan chain
-     - ``u_req_queue.valid_q[27]``, ``u_req_queue.u_age.g_row[25].g_col[26].g_pair.first_q`` (SCD)
-     - 6.670
-     - 42.723
-     - 36.053
+     - ``u_write_path.store_addr_q[7]``, ``u_req_queue.u_age.g_row[5].g_col[19].g_pair.first_q`` (SCD)
+     - 6.587
+     - 42.754
+     - 36.166
      - nothing near
 
-The other ports and SRAM classes have 34.4 ns of slack or more.
+The other ports and SRAM classes have 33.151 ns of slack or more (SRAM read
+address).
 
 .. list-table:: shift, ff_n40C_1v95, min
    :header-rows: 1
@@ -399,50 +411,189 @@ The other ports and SRAM classes have 34.4 ns of slack or more.
      - Slack
      - Limited by
    * - Scan chain
-     - ``u_formatter.row_record_q[3][4]``, ``u_req_queue.u_age.g_row[5].g_col[7].g_pair.first_q`` (SCD)
-     - 1.529
-     - 1.407
-     - 0.123
-     - direct link between two gated trees, capture 0.174 ns later
-   * - Register to register
-     - ``u_lane1.wr_ptr_gray[0]``, ``u_read_path.u_align.g_lane[1].u_wr_ptr_sync.stage1_q[0]``
-     - 1.533
-     - 1.391
-     - 0.142
-     - lane tree ends 0.140 ns before the core tree, both on ``scan_clk``
+     - ``u_read_path.u_slot_table.block_q[578]``, ``u_write_path.in_data_q[2]`` (SCD)
+     - 1.537
+     - 1.431
+     - 0.106
+     - direct link between two gated trees, capture 0.183 ns later
    * - Scan inputs
-     - ``scan_in[0]``, ``u_read_path.u_issue.fifo_slot_q[50]`` (SCD)
-     - 1.548
-     - 1.386
-     - 0.161
-     - minimum input delay 0, met by a delay buffer
+     - ``scan_in[0]``, ``u_read_path.u_issue.fifo_slot_q[2]`` (SCD)
+     - 1.566
+     - 1.442
+     - 0.123
+     - minimum input delay 0, met by a delay buffer (``clkdlybuf4s25_1``, 0.164)
+   * - Register to register
+     - ``u_read_path.u_align.rd_ptr_gray[1]``, ``u_lane0.u_rd_ptr_sync.stage1_q[1]``
+     - 1.604
+     - 1.471
+     - 0.134
+     - direct link, the lane tree ends 0.213 ns after the core tree, both on ``scan_clk``
    * - SRAM write port
-     - ``u_write_path.store_data_q[51]``, ``u_write_path.u_wb1.u_macro/din0[19]``
-     - 1.490
-     - 1.328
-     - 0.162
+     - ``u_write_path.store_data_q[23]``, ``u_write_path.u_wb0.u_macro/din0[23]``
+     - 1.498
+     - 1.319
+     - 0.179
      - as in the functional mode
    * - Scan outputs
-     - ``u_lane2.ebuf_data[55]``, ``scan_out[7]``
-     - 1.610
-     - 1.359
-     - 0.251
+     - ``u_read_path.u_return.skid_q[57]``, ``scan_out[0]``
+     - 1.668
+     - 1.379
+     - 0.288
      - port budget
    * - Queue to scheduler through the pick
-     - ``u_req_queue.crc_q[6]``, ``u_scheduler.cmd_q[37]``
-     - 1.672
-     - 1.378
-     - 0.294
+     - ``u_req_queue.slot_q[8]``, ``u_scheduler.cmd_q[3]``
+     - 1.699
+     - 1.393
+     - 0.306
      - as in the functional mode
    * - SRAM read address
-     - ``u_read_path.u_return.rd_pos_q[3]``, ``u_read_path.u_rb1.u_macro/addr1[3]``
-     - 1.673
-     - 1.352
-     - 0.321
+     - ``u_read_path.u_return.rd_pos_q[0]``, ``u_read_path.u_rb2.u_macro/addr1[0]``
+     - 1.732
+     - 1.376
+     - 0.356
      - as in the functional mode
 
-The functional ports and reset ports, with no hold check, have 36.8 ns of
-slack or more against their bounds at the fast corner.
+The functional ports and reset ports, with no hold check, have 37.547 ns of
+slack or more against their bounds at the fast corner (lane inputs).
+
+Summary of the four runs
+------------------------
+
+The table gives the least slack of every class in ns. A figure marked
+"bound" is the max-delay bound at the fast corner, for a class that has no
+hold check in that mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - func, setup
+     - func, hold
+     - shift, setup
+     - shift, hold
+   * - Register to register
+     - 1.346
+     - 0.153
+     - 28.846
+     - 0.134
+   * - Queue to scheduler through the pick
+     - 1.378
+     - 0.306
+     - 28.878
+     - 0.306
+   * - SRAM read
+     - 4.414
+     - 6.522
+     - 18.279
+     - 20.226
+   * - SRAM write port
+     - 7.501
+     - 0.179
+     - 35.001
+     - 0.179
+   * - SRAM read address
+     - 5.651
+     - 0.356
+     - 33.151
+     - 0.356
+   * - Host inputs
+     - 1.388
+     - 0.068
+     - 36.101
+     - 38.795 bound
+   * - Host outputs
+     - 3.414
+     - 0.246
+     - 37.776
+     - 39.273 bound
+   * - PHY outputs
+     - 4.575
+     - 0.221
+     - 37.117
+     - 39.076 bound
+   * - Lane inputs
+     - 1.375
+     - 0.208
+     - 32.638
+     - 37.547 bound
+   * - APB inputs
+     - 5.267
+     - 0.144
+     - 35.809
+     - 38.668 bound
+   * - APB outputs
+     - 8.012
+     - 0.244
+     - 38.416
+     - 39.496 bound
+   * - Reset ports
+     - 8.194
+     - 9.317 bound
+     - 33.356
+     - 37.560 bound
+   * - Gray pointers, lane to core
+     - 4.156
+     - 5.458 bound
+     - not reported
+     - not reported
+   * - Gray pointers, core to lane
+     - 3.954
+     - 5.409 bound
+     - not reported
+     - not reported
+   * - Elastic buffer words
+     - 8.947
+     - 11.507 bound
+     - not reported
+     - not reported
+   * - Handshake, APB to core
+     - 10.860
+     - 12.020 bound
+     - not reported
+     - not reported
+   * - Handshake, core to APB
+     - 10.576
+     - 11.939 bound
+     - not reported
+     - not reported
+   * - Held data, APB to core
+     - 4.581
+     - 8.324 bound
+     - not reported
+     - not reported
+   * - Held data, core to APB
+     - 6.216
+     - 8.877 bound
+     - not reported
+     - not reported
+   * - Reset release
+     - 5.928
+     - 0.174
+     - not reported
+     - not reported
+   * - Lane clears
+     - 10.384
+     - 11.724 bound
+     - not reported
+     - not reported
+   * - Scan chain
+     - not reported
+     - not reported
+     - 36.166
+     - 0.106
+   * - Scan inputs
+     - not reported
+     - not reported
+     - 25.320
+     - 0.123
+   * - Scan outputs
+     - not reported
+     - not reported
+     - 26.298
+     - 0.288
+
+The script reports the crossing classes only in the functional mode, where
+their clocks exist, and the scan classes only in shift mode.
 
 Changes to try next
 -------------------
@@ -455,20 +606,20 @@ the next layout, tightest class first.
 
    * - Class
      - Change
+   * - Register to register and the pick, setup
+     - Bring the scheduler gate's tree to the insertion of the always-open and flag gates' trees, which returns 0.384 to 0.483 ns, and resize the ``o21a_1`` (0.741 ns) and ``o31a_1`` (0.715 ns) on the pick path.
    * - Lane inputs, setup
      - Run the hold repair with a setup margin (``repair_timing -hold -setup_margin``), so that it stops before eating the setup side, and give the lane ports the PHY's real minimum input delay in place of 0.
-   * - Register to register and the pick, setup
-     - Bring the scheduler gate's tree and the always-open gate's tree to the same insertion, which returns 0.3 to 0.4 ns, and resize the ``or3_1`` and ``and4_4`` on the pick path.
    * - Host inputs, setup
-     - Upsize or split the ``or4_1`` (1.342 ns) that feeds the write path's gate enable.
+     - Upsize or split the ``or2b_4`` (0.802 ns) on the way from ``host_wr_valid`` into the write path's arrival counter.
    * - Host inputs and APB inputs, hold
-     - Hold repair aims at 0.15 ns with the flow's extraction, and sign-off's reads 0.113 and 0.146. A margin of 0.2 ns for the port classes would keep them above 0.15 at sign-off.
+     - Hold repair aims at the flow's hold margin with the flow's own extraction, and sign-off's parasitics read 0.068 and 0.144 ns. A larger margin for the port classes would keep them clear at sign-off.
    * - Scan chain, hold
-     - Keep the chain inside one gated tree where it can, since the stitch by location joins the formatter's flops to the queue's.
+     - Keep the chain inside one gated tree where it can, since the stitch by location joins the read path's slot table to the write path's input register.
    * - SRAM write port, hold
      - Put the SRAM clock pins at the write registers' insertion, or add one buffer between ``store_data_q`` and ``din0``.
    * - Reset release, setup
-     - Replace the 27-buffer chain of the core reset with a tree. At 4.1 ns of slack this can wait.
+     - Replace the chain of 17 buffers behind the core reset's bypass mux with a tree. At 5.928 ns of slack this can wait.
 
 Reading order and path groups
 -----------------------------
@@ -478,125 +629,33 @@ scan port budgets take a register near the mean clock arrival as their
 reference pin at the moment the constraints are read, so the SPEF has to be
 read first. And a class whose paths fall into several path groups (the lane
 inputs, one group for each lane clock) returns one path a group, of which the
-first is not always the worst.
+first is not always the worst. Both traps were found on the layout of commit
+``68c709e``. On this layout the lane inputs give these groups in the
+functional mode, and the script takes the least slack of them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - First attempt
-     - Script as it stands
-     - Sign-off
-   * - Host inputs, hold, func, ff (constraints read before the SPEF)
-     - +0.135
-     - +0.113
-     - +0.113
-   * - Lane inputs, setup, func, ss (first path group taken)
-     - +2.919 (``lane0_valid``)
-     - +0.591 (``lane2_valid``)
-     - +0.591
+   * - Path group
+     - Setup, ss_100C_1v60
+     - Hold, ff_n40C_1v95
+   * - ``lane_clk0``
+     - +1.375 (``lane0_valid``)
+     - +0.213 (``lane0_data[15]``)
+   * - ``lane_clk1``
+     - +1.475 (``lane1_valid``)
+     - +0.208 (``lane1_data[29]``)
+   * - ``lane_clk2``
+     - +2.278 (``lane2_valid``)
+     - +0.247 (``lane2_data[19]``)
 
-Setup at ss (+0.591 func, +18.350 shift) and hold at ff (+0.113 func, +0.123
-shift) agree with the sign-off figures of that layout.
+Setup at ss (+1.346 func, +18.279 shift) and hold at ff (+0.068 func, +0.106
+shift) equal sign-off's figures for this layout.
 
 Not run or not checked
 ----------------------
 
-* The typical corner was not run, nor hold at the slow corner or setup at the fast one (sign-off's worst hold at ss is +0.462 ns).
-* The flow's own ``6_final.odb`` cannot be read by openroad (schema revision 0.139 against 0.129), so the script read ``6_final.def`` with the LEFs. An earlier version of the script gave the same functional setup figures on sign-off's exported ``final.odb`` (read with ``read_db``) as on the DEF.
-* 258 of 55,339 drivers have no parasitics in either SPEF. They are mostly unused SRAM outputs, tie cells, antenna loads and the unread APB inputs.
+* The typical corner was not run, nor hold at the slow corner or setup at the fast one (sign-off's worst hold at ss is +0.357 ns).
+* The flow's own ``6_final.odb`` cannot be read by openroad (schema revision 0.139 against 0.129), so the script read ``6_final.def`` with the LEFs. On the layout of commit ``68c709e``, an earlier version of the script gave the same functional setup figures on sign-off's exported ``final.odb`` (read with ``read_db``) as on the DEF. That comparison was not repeated on this layout.
+* 241 drivers have no parasitics in each corner's SPEF, against 38,611 nets in the block. The script counts them but does not list them, so which nets they are was not checked on this layout.
 * Only class membership and slack are checked. The ``Limited by`` column is read from the reports by hand.
-
-Recovered layout
-----------------
-
-``make worst-paths`` on the signed-off layout of commit ``cf57a63``, with
-sign-off's parasitics, gave the worst path of each class below (slack in ns).
-The block's worst figures equal sign-off's (+1.346 setup, +0.068 hold, shift
-+18.279). The excerpts above are of the earlier layout of commit ``68c709e``
-and are not yet renewed. The pick and the scheduler's command register still
-limit setup, as before, and the host inputs now limit hold at the fast corner
-(``host_wr_data[10]`` into the write path's input register).
-
-.. code-block:: text
-
-   mode and corner: func_ss_100C_1v60
-   class                                            delay  slack ns  startpoint -> endpoint 
-   Register to register on core_clk               max      1.346
-   Queue to scheduler through the pick            max      1.378
-   SRAM read, from the SRAM clock pins            max      4.414
-   SRAM write, into the write port                max      7.501
-   SRAM read address, into the read port          max      5.651
-   Host inputs                                    max      1.388
-   Host outputs                                   max      3.414
-   PHY outputs                                    max      4.575
-   Lane inputs                                    max      1.375
-   APB inputs                                     max      5.267
-   APB outputs                                    max      8.012
-   Reset ports to the clear pins                  max      8.194
-   Gray pointers, lane to core                    max      4.156
-   Gray pointers, core to lane                    max      3.954
-   Elastic buffer words, lane to core             max      8.947
-   Handshake and interrupt status, APB to core    max     10.860
-   Handshake and interrupt status, core to APB    max     10.576
-   Held data, APB to core                         max      4.581
-   Held data, core to APB                         max      6.216
-   Reset release to the core and APB clears       max      5.928
-   Lane clears from the core                      max     10.384
-   mode and corner: func_ff_n40C_1v95
-   class                                            delay  slack ns  startpoint -> endpoint 
-   Register to register on core_clk               min      0.153
-   Queue to scheduler through the pick            min      0.306
-   SRAM read, from the SRAM clock pins            min      6.522
-   SRAM write, into the write port                min      0.179
-   SRAM read address, into the read port          min      0.356
-   Host inputs                                    min      0.068
-   Host outputs                                   min      0.246
-   PHY outputs                                    min      0.221
-   Lane inputs                                    min      0.208
-   APB inputs                                     min      0.144
-   APB outputs                                    min      0.244
-   Reset ports to the clear pins                  max      9.317
-   Gray pointers, lane to core                    max      5.458
-   Gray pointers, core to lane                    max      5.409
-   Elastic buffer words, lane to core             max     11.507
-   Handshake and interrupt status, APB to core    max     12.020
-   Handshake and interrupt status, core to APB    max     11.939
-   Held data, APB to core                         max      8.324
-   Held data, core to APB                         max      8.877
-   Reset release to the core and APB clears       min      0.174
-   Lane clears from the core                      max     11.724
-   mode and corner: shift_ss_100C_1v60
-   class                                            delay  slack ns  startpoint -> endpoint 
-   Register to register on scan_clk               max     28.846
-   Queue to scheduler through the pick            max     28.878
-   SRAM read, from the SRAM clock pins            max     18.279
-   SRAM write, into the write port                max     35.001
-   SRAM read address, into the read port          max     33.151
-   Host inputs                                    max     36.101
-   Host outputs                                   max     37.776
-   PHY outputs                                    max     37.117
-   Lane inputs                                    max     32.638
-   APB inputs                                     max     35.809
-   APB outputs                                    max     38.416
-   Reset ports to the clear pins                  max     33.356
-   Scan chain, register to register               max     36.166
-   Scan inputs                                    max     25.320
-   Scan outputs                                   max     26.298
-   mode and corner: shift_ff_n40C_1v95
-   class                                            delay  slack ns  startpoint -> endpoint 
-   Register to register on scan_clk               min      0.134
-   Queue to scheduler through the pick            min      0.306
-   SRAM read, from the SRAM clock pins            min     20.226
-   SRAM write, into the write port                min      0.179
-   SRAM read address, into the read port          min      0.356
-   Host inputs                                    max     38.795
-   Host outputs                                   max     39.273
-   PHY outputs                                    max     39.076
-   Lane inputs                                    max     37.547
-   APB inputs                                     max     38.668
-   APB outputs                                    max     39.496
-   Reset ports to the clear pins                  max     37.560
-   Scan chain, register to register               min      0.106
-   Scan inputs                                    min      0.123
-   Scan outputs                                   min      0.288
