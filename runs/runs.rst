@@ -87,7 +87,7 @@ the core.
 
 The runs below were made from a clean checkout by ``make route`` or ``make
 signoff``, at the commit named. The release of ``68c709e`` gave the same
-layout as run 41.
+layout as run 41, and release 1.0 the same layout as ``cf57a63`` (run 51).
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,14 @@ layout as run 41.
    * - release ``cf57a63``
      - slew plan, QUEUE_DEPTH 24, density 0.375, lane fences at 18%
      - GDS, whole sign-off with the lock compared (SIGNOFF PASS), views
+     - +1.346 / 0 (sign-off, ss)
+     - +0.068 (sign-off, ff)
+     - 0 (0)
+     - 0 router markers
+     - 38,042 / 48.3% (sign-off)
+   * - release 1.0, ``512da17``
+     - none to the layout; SRAM slew check prints its verdict
+     - GDS, whole sign-off and release run (SIGNOFF PASS), own checks, views
      - +1.346 / 0 (sign-off, ss)
      - +0.068 (sign-off, ff)
      - 0 (0)

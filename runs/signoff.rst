@@ -71,12 +71,12 @@ and IR drop read 0.16% with the grid fed at the ends of its met5 straps.
 
 The release run of commit ``68c709e`` (``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` in a clean clone, 80 minutes with the own checks)
-printed these check lines:
+printed these check lines. The clone did not stand where the lock is
+compared, so the lock check was not applicable there (its line is left out):
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 6 s
    PASS  size         2 of 2 items passed, 13 s
@@ -185,3 +185,71 @@ coverage, gatesim, routing, constrained, exceptions, sdc, rtl and goals passed
 as well. The run recorded ``signoff.csv``: setup +1.346 ns (func, ss), hold
 +0.068 ns (func, ff), shift +18.279 / +0.106 ns, clock skew 0.269 ns, clock
 slew 94 ps, IR drop 0.165%, 51.88 mW, 38,042 placed cells at 48.3%.
+
+Release 1.0
+-----------
+
+Release 1.0 was built in a clean clone of commit ``512da17`` with an empty
+build folder, placed where the lock is compared. ``make signoff THREADS=8``
+took 55 minutes and ended with SIGNOFF PASS (31 passed; frozen, levels and
+faults not applicable) and every own check passing. ``signoff run
+signoff/dmc.toml -j 8 --release --out build/signoff/release`` on the same build
+then took 39 minutes and printed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 6 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  antenna      1 of 1 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  crossings    12 of 12 items passed, 194 s
+   PASS  grid         7 of 7 items passed, 340 s
+   PASS  placement    4 of 4 items passed, 544 s
+   PASS  coverage     3 of 3 items passed, 647 s
+   PASS  bench        20 of 20 items passed, 661 s
+   PASS  macros       7 of 7 items passed, 671 s
+   PASS  parasitics   3 of 3 items passed, 688 s
+   PASS  electrical   19 of 19 items passed, 689 s
+   PASS  slack        45 of 45 items passed, 691 s
+   PASS  corners      12 of 12 items passed, 692 s
+   PASS  power        8 of 8 items passed, 762 s
+   PASS  routing      6 of 6 items passed, 796 s
+   PASS  rtl          7 of 7 items passed, 817 s
+   PASS  gatesim      24 of 24 items passed, 852 s
+   PASS  ir           2 of 2 items passed, 939 s
+   PASS  clocks       22 of 22 items passed, 999 s
+   PASS  exceptions   3 of 3 items passed, 999 s
+   PASS  constrained  19 of 19 items passed, 1000 s
+   PASS  sdc          25 of 25 items passed, 1000 s
+   PASS  mutants      2 of 2 items passed, 1073 s
+   PASS  lvs          10 of 10 items passed, 1225 s
+   PASS  drc          3 of 3 items passed, 1978 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 360 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc: 32 passed; not applicable: frozen, levels
+
+Every sign-off figure of both runs equals that of the whole sign-off of
+``cf57a63`` except the RTL simulation's run time and coverage, 99.6% of lines and 99.3% of branches after the
+bench's APB and ``t_ras`` sequences. The faults' items read, for example:
+
+.. code-block:: text
+
+   the command exited with 2 and printed 'SRAM SLEW FAIL'
+   the command exited with 2 and printed 'FAIL clock core_clk: skew'
+   the command exited with 2 and printed 'u_rb1.u_macro is R180, planned R0'
+
+An earlier release run, of commit ``3681ac1``, ended with SIGNOFF FAIL on one
+item of the faults check (``sram_slew_tight_limit``: the command exited with 2
+and did not print 'SRAM SLEW FAIL'). The check had failed on its bad input,
+with 312 of 342 inputs over the 0.05 ns limit, but its make rule showed only
+the first twelve lines of the report, so the verdict line was cut off. Commit
+``512da17`` prints the verdict after the failing pins, and the release was
+built again from the start. The LEF, Liberty, SDC, netlist and SPEF of the two
+builds are equal byte for byte, and the GDS differs only inside the time
+stamps of its 419 library and structure records.
