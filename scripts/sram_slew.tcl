@@ -31,6 +31,21 @@ foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
 
+# Count the outputs that drive no net, such as those of spare cells, which
+# have no wires to annotate
+proc open_outputs {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+
 # Extract the wires
 set spef [file join $::env(CHECK_WORK) sram_slew_$corner.spef]
 extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
@@ -42,7 +57,8 @@ set annotation [sta::redirect_string_end]
 # Tie cells and undriven pins have no wires, but a name that does not match
 # leaves many nets without them
 set net_count [llength [$block getNets]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.01 * $net_count} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || $unannotated - [open_outputs] > 0.01 * $net_count} {
   puts "FAIL parasitics do not cover the design: $annotation"
   exit 1
 }

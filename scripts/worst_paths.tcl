@@ -42,6 +42,21 @@ foreach lib $::env(WORST_LIBS) {
 }
 set block [ord::get_db_block]
 
+# Count the outputs that drive no net, such as those of spare cells, which
+# have no wires to annotate
+proc open_outputs {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+
 # Annotate the sign-off parasitics and check that they cover the design
 read_spef $::env(WORST_SPEF)
 sta::redirect_string_begin
@@ -52,6 +67,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   exit 1
 }
 set net_count [llength [$block getNets]]
+set unannotated [expr {max(0, $unannotated - [open_outputs])}]
 if {$unannotated > 0.01 * $net_count} {
   puts "FAIL $unannotated of $net_count nets have no parasitics"
   exit 1

@@ -59,6 +59,19 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 set net_count [llength [$block getNets]]
 puts "views: parasitics from [file tail $::env(VIEWS_RCX_RULES)], $unannotated of $net_count drivers unannotated"
+
+# Outputs that drive no net, such as those of spare cells, have no wires to
+# annotate, so they do not count against the extraction.
+set open_outputs 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+      incr open_outputs
+    }
+  }
+}
+set unannotated [expr {max(0, $unannotated - $open_outputs)}]
+puts "views: $open_outputs outputs drive no net, $unannotated drivers of nets unannotated"
 if {$unannotated > 0.01 * $net_count} {
   puts "FAIL $unannotated of $net_count drivers have no parasitics"
   exit 1
