@@ -27,7 +27,10 @@ help:
 	@echo "make route        flow through detailed routing, fill and GDS"
 	@echo "make handoff      hand-off GDS, LEF, Liberty, netlist, SPEF and SDC, with the view check"
 	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
-	@echo "make signoff      whole sign-off of the routed layout and the own checks"
+	@echo "make signoff      whole sign-off of releases 1.0 and 1.1 and the own checks on both layouts"
+	@echo "make eco-route    release 1.1: the change on the routed layout of 1.0"
+	@echo "make eco-bench    release 1.1: lock, design, bench, coverage and mutants of the patched copy"
+	@echo "make eco-handoff  release 1.1: hand-off views"
 	@echo "make inventory    cells of the routed layout by stage, region and limit served"
 	@echo "make worst-paths  worst path of each class in both modes, from sign-off's parasitics"
 	@echo "make floorplan-picture  doc/floorplan.png from the routed layout"
@@ -117,7 +120,7 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/placed
 
 .PHONY: ci
-ci: check-codes bench synth place check-floorplan early eqcheck-placed
+ci: check-codes bench eco-bench eco-unit synth place check-floorplan early eqcheck-placed
 	@echo "ci: done"
 
 # Hand-off views of the routed layout
@@ -146,12 +149,16 @@ $(VIEWS_DIR)/dmc_%.spef: $(VIEWS_DIR)/dmc_%.lib
 .PHONY: bad-inputs
 bad-inputs: check-bad-inputs check-views-bad
 
-# Whole sign-off
-# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+# Whole sign-off of release 1.0, then of release 1.1 on its layout
+# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 .PHONY: signoff
 signoff: route handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	rm -f $(DMC_BUILD)/signoff.failed
 	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
 	  || touch $(DMC_BUILD)/signoff.failed
 	$(MAKE) -k checks CHECKS_DEF=$(FLOW_RESULTS)/6_final.def || touch $(DMC_BUILD)/signoff.failed
+	$(MAKE) eco-signoff || touch $(DMC_BUILD)/signoff.failed
 	test ! -e $(DMC_BUILD)/signoff.failed
+
+# Release 1.1, on the layout of this one
+include mk/eco.mk
