@@ -138,7 +138,8 @@ eco-unit: $(ECO_DESIGN)
 	$(ECO_UNIT_BUILD) --Mdir $(ECO_UNIT_DIR)/good -o unit $(ECO_SRC)/rtl/dmc_pkg.sv $(ECO_SRC)/rtl/dmc_err_capture.sv \
 	  $(ECO_SRC)/tests/err_capture_unit_tb.sv > $(ECO_UNIT_DIR)/good_build.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/good_build.log; exit 1; }
 	$(ECO_UNIT_DIR)/good/unit > $(ECO_UNIT_DIR)/good.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/good.log; exit 1; }
-	tail -1 $(ECO_UNIT_DIR)/good.log | grep -qx 'UNIT PASS' || { tail -5 $(ECO_UNIT_DIR)/good.log; exit 1; }
+	grep -qx 'UNIT PASS' $(ECO_UNIT_DIR)/good.log && ! grep -q 'UNIT FAIL' $(ECO_UNIT_DIR)/good.log \
+	  || { tail -5 $(ECO_UNIT_DIR)/good.log; exit 1; }
 	@echo "eco-unit: UNIT PASS on the patched capture"
 	cp $(ECO_SRC)/rtl/dmc_err_capture.sv $(ECO_UNIT_DIR)/bad/rtl/
 	patch -p1 -s -d $(ECO_UNIT_DIR)/bad < $(ECO_SRC)/tests/cases/err_capture_clear_loses.patch
@@ -146,5 +147,5 @@ eco-unit: $(ECO_DESIGN)
 	$(ECO_UNIT_BUILD) --Mdir $(ECO_UNIT_DIR)/bad_obj -o unit $(ECO_SRC)/rtl/dmc_pkg.sv $(ECO_UNIT_DIR)/bad/rtl/dmc_err_capture.sv \
 	  $(ECO_SRC)/tests/err_capture_unit_tb.sv > $(ECO_UNIT_DIR)/bad_build.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/bad_build.log; exit 1; }
 	$(ECO_UNIT_DIR)/bad_obj/unit > $(ECO_UNIT_DIR)/bad.log 2>&1 || true
-	grep -q 'UNIT FAIL' $(ECO_UNIT_DIR)/bad.log && ! grep -q 'UNIT PASS' $(ECO_UNIT_DIR)/bad.log
+	grep -q 'UNIT FAIL' $(ECO_UNIT_DIR)/bad.log && ! grep -qx 'UNIT PASS' $(ECO_UNIT_DIR)/bad.log
 	@echo "eco-unit: the copy in which the clear wins fails, as it must: $$(grep -m1 'UNIT FAIL' $(ECO_UNIT_DIR)/bad.log)"

@@ -14,11 +14,13 @@ start = "build/flow/results/sky130hd/dmc/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
 except = [
-  # sinks that the clock tree gains: the capture's flip-flops, the read
-  # address queue, the own status of the skid buffer and host register, and
-  # the spare flip-flops, whose clock pins are tied low
+  # what the clock tree gains: the capture's flip-flops, the read address
+  # queue and the own status of the skid buffer and host register, the leaf
+  # buffers that drive them, and the spare flip-flops, whose clock pins are
+  # tied low
   "u_read_path.u_return.u_err_capture.*", "u_read_path.u_return.read_block_*",
-  "u_read_path.u_return.skid_own_status_q*", "u_read_path.u_return.head_own_status_q*", "spare_*",
+  "u_read_path.u_return.skid_own_status_q*", "u_read_path.u_return.head_own_status_q*",
+  "eco1_clock_leaf_*", "spare_*",
   # start cells that the change left without loads, swept as its log lists them
   "_32203_", "_32204_", "_32205_", "_32206_", "_32209_", "_32210_",
   "_32211_", "_32212_", "_36489_", "_36491_", "_36492_", "_36564_",
@@ -42,7 +44,7 @@ except = [
   "_47283_", "rebuffer3189", "rebuffer3340", "rebuffer7111", "rebuffer7118", "rebuffer7120",
   "rebuffer7121", "rebuffer7573", "rebuffer7574", "rebuffer927",
 ]
-reason = "the change adds its cells around the start layout, moves none and routes only the nets that it touches; its new flip-flops join the clock tree at the nearest leaf of their gate; the logic that drove the changed registers' old inputs is dead and swept; met5 and via4 carry only the power grid, while met4 also carries signals and stays open to the router"
+reason = "the change adds its cells around the start layout, moves none and routes only the nets that it touches; its new flip-flops join the clock tree through leaf buffers of their own, each on the net above the nearest leaf of their gate; the logic that drove the changed registers' old inputs is dead and swept; met5 and via4 carry only the power grid, while met4 also carries signals and stays open to the router"
 
 # targets of the change, derived in the implementation plan under Change on
 # the layout of release 1.0

@@ -35,8 +35,20 @@ set ::eco_cells {}
 array set ::eco_taps {}
 set ::eco_siblings {}
 
+# The database keeps the brackets of a register's name escaped, as the
+# synthesized netlist writes them.
+proc eco_escaped {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc eco_inst {name} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [eco_escaped $name]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 931 "ECO: no cell $name in the layout."
   }
@@ -56,7 +68,7 @@ proc eco_cell {name master_name} {
   if {$master eq "NULL"} {
     utl::error FLW 933 "ECO: no master $master_name."
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [eco_escaped $name]]
   if {$inst eq "NULL"} {
     utl::error FLW 934 "ECO: cell $name exists already."
   }
@@ -296,7 +308,7 @@ proc nearest {inst choices} {
   set best_distance {}
   foreach choice $choices {
     lassign $choice name pin
-    set other [$::block findInst $name]
+    set other [$::block findInst [eco_escaped $name]]
     if {$other eq "NULL"} {
       continue
     }
@@ -313,53 +325,102 @@ proc nearest {inst choices} {
   return $best
 }
 
-# A new flop joins the nearest clock leaf of its gate that drives fewer sinks
-# than that gate's fullest leaf in the start layout, so that no leaf's slew
-# rises much.
-proc by_distance {inst choices} {
-  lassign [$inst getLocation] x y
-  set ranked {}
-  foreach choice $choices {
-    set other [$::block findInst [lindex $choice 0]]
-    if {$other ne "NULL"} {
-      lassign [$other getLocation] ox oy
-      lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $choice]
+# Give the new flops of each clock gate leaf buffers of their own, in groups
+# of at most 12 flops that lie together, each buffer driven from the net
+# above the nearest leaf buffer of that gate, as that leaf buffer is. The
+# leaves of the start layout keep their loads and slews.
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $direction && [$iterm getSigType] ni {POWER GROUND}} {
+      return $iterm
     }
   }
-  return [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
+  utl::error FLW 944 "ECO: [$inst getName] has no signal $direction."
 }
 
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set clock_groups {}
 foreach sibling $::eco_siblings {
   lassign $sibling name pin choices
   set inst [eco_inst $name]
   if {$pin eq "CLK"} {
-    set clock_choices($name) $choices
+    set clock_choices([eco_escaped $name]) $choices
     set key [lindex $choices 0 0]
-    if {![info exists leaf_sinks($key)]} {
-      set leaf_sinks($key) 0
-      foreach choice $choices {
-        set net [[eco_iterm {*}$choice] getNet]
-        set leaf_sinks($key) [expr {max($leaf_sinks($key), [llength [$net getITerms]] - 1)}]
-      }
-      puts "ECO: the leaves of [lindex $choices 0 0]'s clock drive at most $leaf_sinks($key) sinks"
+    if {![info exists clock_flops($key)]} {
+      lappend clock_groups $key
     }
-    set chosen {}
-    foreach choice [by_distance $inst $choices] {
-      set net [[eco_iterm {*}$choice] getNet]
-      if {[llength [$net getITerms]] - 1 < $leaf_sinks($key)} {
-        set chosen $net
-        break
-      }
-    }
-    if {$chosen eq {}} {
-      utl::error FLW 943 "ECO: no clock leaf beside $name has room."
-    }
-    [eco_iterm $name $pin] connect $chosen
+    lappend clock_flops($key) $inst
   } else {
     lassign [nearest $inst $choices] other other_pin
     [eco_iterm $name $pin] connect [[eco_iterm $other $other_pin] getNet]
   }
 }
+
+set clock_buffers 0
+foreach key $clock_groups {
+  # the leaf buffers of this gate
+  set leaves {}
+  foreach choice $clock_choices([[lindex $clock_flops($key) 0] getName]) {
+    set driver [[[eco_iterm {*}$choice] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set leaves [dict values $leaves]
+
+  # group the new flops, nearest first, from the lowest corner
+  set waiting [lsort -command {apply {{a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {($ax + $ay) - ($bx + $by)}
+  }}} $clock_flops($key)]
+  while {[llength $waiting] > 0} {
+    set seed [lindex $waiting 0]
+    set ranked [lsort -integer -index 0 [lmap flop $waiting {list [distance $seed $flop] $flop}]]
+    set group [lmap entry [lrange $ranked 0 11] {lindex $entry 1}]
+    set waiting [lmap entry [lrange $ranked 12 end] {lindex $entry 1}]
+
+    # a leaf buffer at the group's centre, of the nearest leaf's master and on
+    # that leaf's input net
+    set xs 0
+    set ys 0
+    foreach flop $group {
+      lassign [$flop getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [expr {$xs / [llength $group]}]
+    set y [expr {$ys / [llength $group]}]
+    set nearest_leaf {}
+    set nearest_distance {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set d [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest_distance eq {} || $d < $nearest_distance} {
+        set nearest_leaf $leaf
+        set nearest_distance $d
+      }
+    }
+    set buffer [odb::dbInst_create $block [$nearest_leaf getMaster] "eco1_clock_leaf_$clock_buffers"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [signal_iterm $buffer INPUT] connect [[signal_iterm $nearest_leaf INPUT] getNet]
+    set net [odb::dbNet_create $block "eco1_clock_net_$clock_buffers"]
+    $net setSigType CLOCK
+    [signal_iterm $buffer OUTPUT] connect $net
+    foreach flop $group {
+      [$flop findITerm CLK] connect $net
+    }
+    lappend ::eco_cells $buffer
+    incr clock_buffers
+  }
+}
+puts "ECO: $clock_buffers clock leaf buffers for the new flops"
 
 # Stitch each new flop into the chain ahead of the nearest flop of its clock
 # A synchronizer's stages stay next to each other in their chain.
