@@ -4,8 +4,13 @@ Design review
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it. A second review of the plan added cases
 R1 to R5. A third review took the plan after the queue depth of 24, the slew
-limits by net class and the lower placement densities, and added Q1 to Q5. Each row gives the failing case, its severity, the fix that the
-specification now carries and the test or run that covers it. The test names
+limits by net class and the lower placement densities, and added Q1 to Q5.
+The error capture of release 1.1 was reviewed in the same way, with the
+requirements and the changed plan, and added E1 to E7. The capture's
+address queue, which replaced a second read port after those rows, was
+reviewed again and gave no failing case. Each row gives the
+failing case, its severity, the fix that the specification now carries and
+the test or run that covers it. The test names
 are the bench runs (``+test=NAME``) and the project's scripts.
 
 .. list-table::
@@ -221,3 +226,69 @@ are the bench runs (``+test=NAME``) and the project's scripts.
      - The RTL freeze section names the sizing record, with the placed
        counts at depths 24 and 28 on the current flow.
      - ``runs/sizing.rst``, runs 42 to 51.
+   * - E1
+     - ``ERR_ADDR`` and ``ERR_INFO`` are read in two accesses, about 14 core
+       cycles apart. A capture made between them, or an uncorrectable word
+       that replaces a corrected capture, pairs one read's address with
+       another read's ID and status.
+     - medium
+     - The specification gives the read order (``ERR_INFO``, ``ERR_ADDR``,
+       ``ERR_INFO`` again, accepted when both are equal). A capture and a
+       replacement each change ``ERR_INFO``, and a replacement happens only
+       once, so the second try succeeds.
+     - ``test=fault``: an uncorrectable read is released between the first
+       ``ERR_INFO`` read and the ``ERR_ADDR`` read of the procedure over a
+       held corrected capture; the first try must differ and the second
+       must give the uncorrectable read's address and info.
+   * - E2
+     - Error words taken after software's last read of ``ERR_INFO`` and
+       before its clear are lost from the capture, although the first text
+       said that no error word is lost to a clear.
+     - medium
+     - The clear stays unconditional, as the register's definition asks.
+       The specification now states the window and that the counters and
+       ``IRQ_STATUS`` still show those words.
+     - ``test=fault``: the clear sweep, where a read that ends before the
+       clear's edge leaves ``VALID`` at 0 and the counters still count it.
+   * - E3
+     - The counters take a word two edges after its take, so after a
+       ``CTRL.CLEAR`` at the edge after a take the counter holds 1 while
+       ``VALID`` is 0.
+     - low
+     - Stated in the specification. The counters keep their timing, since
+       they are unchanged from release 1.0.
+     - ``test=fault``: the ``CTRL.CLEAR`` pass of the clear sweep checks
+       ``CNT_UNCORR`` against the captured word at every offset.
+   * - E4
+     - The plan did not say that the read data is masked with ``VALID``. The
+       fields sit behind the host return's gate, which a clear in an idle
+       cycle does not open, so an unmasked read after a clear returns the
+       old address.
+     - low
+     - The plan states the mask. The fields need no edge at a clear.
+     - ``test=reset``, ``test=fault`` and ``test=reset_traffic``: both
+       registers read 0 after every clear and reset.
+   * - E5
+     - The plan did not say that the new flip-flops join the scan chains,
+       while the specification puts every flip-flop on a chain.
+     - low
+     - The change on the layout swaps them for their scan twins and stitches
+       each into the chain ahead of the nearest flop of its clock.
+     - The scan shift simulation on the layout of release 1.1.
+   * - E6
+     - The plan counted 400 gates. The 22-bit, 32-way read port of the slot
+       table alone takes about 260 to 680 cells.
+     - low
+     - The plan gives the count of the change as built: the address comes
+       from a queue of two read addresses, not from a second read port, and
+       the change adds 95 flip-flops and about 500 gates.
+     - The change's record, with the cells that it added.
+   * - E7
+     - The outcome of ``rst_apb_n`` during the APB transfer of a clear was
+       not stated. The core makes the clear in one cycle, so it is made or
+       not, but the transfer never ends.
+     - low
+     - The specification states that a clear made by the core stays made.
+     - ``test=reset_traffic`` resets the APB side alone in mid-traffic with a
+       capture held and reads it back. ``rst_apb_n`` during the clear's own
+       transfer is not tested.

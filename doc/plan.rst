@@ -150,6 +150,40 @@ reset by its own domain's reset and by the other domain's reset through a
 ``dmc_reset_sync``. A transfer starts on ``apb_psel`` alone, so a setup phase
 during the release of the APB reset is not lost.
 
+Error capture (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``ERR_ADDR`` and ``ERR_INFO`` as a change on the routed layout
+of release 1.0. The capture (``dmc_err_capture``) sits in the read return
+beside the host output register, where every field that it takes is at hand
+in the cycle of the take:
+
+* The word number comes from a count of words taken at the host port, since
+  every read returns eight words.
+* The block address comes from a queue of two read addresses, written from the
+  slot table's existing read port when a read's first word passes the
+  syndrome stage and read at the port. At most five words are in flight from
+  the return buffer's read to the take, so they belong to two reads at most.
+  A second read port on the slot table would have needed a 22-bit, 32-way
+  multiplexer over 704 table bits in the host band, which the routed layout
+  of 1.0 had no tracks for (``runs/eco_release_1_1.rst``).
+* Each word keeps its own status beside the status that the port shows, in the
+  skid buffer and the host output register, because the eighth word shows the
+  worst of its read.
+
+The fields, the word count and the address queue are clocked by the host
+return's gate, which is open at every edge where a word can pass stage b or be
+taken. ``VALID`` and ``OVERFLOW`` run on the free clock, because a clear can
+arrive while that gate is closed, and the fields are masked with ``VALID`` on
+their way to the read data, so a clear needs no edge of the gated clock. The
+word count and the queue's pointers are reset with the read position by the
+core reset. The core end of the register block decodes the clear in the cycle
+of the access and selects the two registers into its read data. The capture
+adds 95 flip-flops (39 in the capture, 46 in the address queue and 10 for the
+own status) and about 500 gates. The change on the layout swaps each new
+flip-flop for its scan twin and stitches it into the chain ahead of the
+nearest flop of its clock.
+
 Read return budget
 ------------------
 
@@ -379,3 +413,76 @@ With the slew limits above, the layout places about 7,300 cells over
 synthesis, not the 2,000 to 3,000 that chose 28. Depth 28 placed 41,981 to
 42,126 cells and depth 24 places 38,042, the nearest to the planned 37,000
 (``runs/sizing.rst``).
+
+Change on the layout of release 1.0
+-----------------------------------
+
+Release 1.1 is made on the routed database of release 1.0, which ``make``
+rebuilds from the frozen RTL and scripts. The change of the RTL and the bench
+is the patch ``eco/release_1_1.patch``, which ``make`` applies to a copy of the
+sources under ``build/eco1/src``. The copy is synthesized on its own. A script
+then compares the function of every register input, gate enable, macro input
+and output of the routed netlist with the patched netlist, on 16 rounds of
+16,384 random vectors in functional mode, and copies the cones of the changed
+ones into the database. Each copied cone joins the layout at a net of equal
+function, through a buffer of its own, so that no start cell carries more than
+one new load. Sign-off's equivalence check of the result against the
+patched netlist decides what the vectors only suggest.
+
+The stage on the database then sweeps the logic left without loads, adds the
+spare cells, places each new cell at the centre of the cells that it joins,
+takes each new flip-flop's clock, reset and scan enable from the nearest
+register on the same net, and stitches it into the chain ahead of that
+register. Two rounds of repair follow, on placement estimates and then on the
+global routes, each with every start cell held, and detailed placement moves
+only new cells while every start cell is LOCKED. Only the nets whose pins
+changed are routed again.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix after release 1.1 should need only metal masks, so the layout holds
+about 1% of its cells as spares, in groups of 16 where a fix would land. A
+fix of a condition takes NAND2, NOR2 and inverters, a changed select takes a
+MUX2, and a new state bit takes a flip-flop with reset. Each group holds two
+``dfrtp_1``, four ``nand2_1``, three ``nor2_1``, three ``inv_2``, two
+``mux2_1`` and two ``conb_1``, whose low outputs tie every spare input. The
+spare flip-flops are plain flops, because a fix that uses one would reconnect
+its scan pins by hand. Their outputs drive nothing, and they are on no chain.
+
+There are 24 groups, 384 cells against 38,042 in release 1.0:
+
+* eight in the west band, two columns of four over the queue, scheduler,
+  registers and formatter
+* six in the host band, along the return buffers' read side
+* six in the PHY band, between the lane fences
+* four in the inner channel, along the write path
+
+The integration notes list each group and its place.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration of release 1.1 holds these as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - every start cell stays where it is
+   * - ``cells_resized``
+     - 0
+     - repairs touch new cells only
+   * - ``cells_added``
+     - at most 1,300
+     - 95 flip-flops and about 500 gates of the capture, 384 spares, and
+       about 300 buffers for the joins, the repairs and antenna diodes
+   * - ``nets_rerouted``
+     - at most 2,200
+     - the nets of about 900 new logic cells and of the 124 swept ones, at
+       about two nets each, with the spares' tie nets
+
