@@ -361,6 +361,9 @@ foreach sibling $::eco_siblings {
   }
 }
 
+# A group reaches at most 60 um from its first flop, so that its leaf wire
+# stays as short as the start layout's.
+set group_reach [expr {60 * $dbu}]
 set clock_buffers 0
 foreach key $clock_groups {
   # the leaf buffers of this gate
@@ -382,8 +385,16 @@ foreach key $clock_groups {
   while {[llength $waiting] > 0} {
     set seed [lindex $waiting 0]
     set ranked [lsort -integer -index 0 [lmap flop $waiting {list [distance $seed $flop] $flop}]]
-    set group [lmap entry [lrange $ranked 0 11] {lindex $entry 1}]
-    set waiting [lmap entry [lrange $ranked 12 end] {lindex $entry 1}]
+    set group {}
+    set waiting {}
+    foreach entry $ranked {
+      lassign $entry d flop
+      if {[llength $group] < 12 && $d <= $group_reach} {
+        lappend group $flop
+      } else {
+        lappend waiting $flop
+      }
+    }
 
     # a leaf buffer at the group's centre, of the nearest leaf's master and on
     # that leaf's input net
