@@ -17,3 +17,21 @@ dmc,setup_slack_ns,1.34618
 dmc,synth_cells,30765
 dmc,timed_endpoints,33142
 dmc,wire_length_um,2.89742e+06
+dmc_eco1,bench_idle_end_ns,229356
+dmc_eco1,bench_idle_start_ns,209613
+dmc_eco1,bench_load_end_ns,263106
+dmc_eco1,bench_load_start_ns,231856
+dmc_eco1,bench_request_cycles,8
+dmc_eco1,cell_area_um2,428576
+dmc_eco1,core_area_um2,3.30989e+06
+dmc_eco1,die_area_um2,3.38685e+06
+dmc_eco1,excepted_endpoints,7740
+dmc_eco1,exceptions,32
+dmc_eco1,hold_slack_ns,0.083219
+dmc_eco1,max_delays_ns,68.5
+dmc_eco1,period_ns,12.5
+dmc_eco1,power_mw,52.1283
+dmc_eco1,setup_slack_ns,0.956924
+dmc_eco1,synth_cells,31458
+dmc_eco1,timed_endpoints,33608
+dmc_eco1,wire_length_um,3.00738e+06
