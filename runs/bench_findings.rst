@@ -385,3 +385,27 @@ which ``bench-fault-tras_clamp`` checks.
 The digests cover the twelve runs only and are no proof. The clock gate
 survivors would show in the idle power of the routed layout
 (``scripts/idle_power.tcl``), which the bench does not measure.
+
+Error capture of release 1.1
+----------------------------
+
+The testbench of the patched copy was written from the changed specification
+alone, not from the capture's RTL. It found no fault in the capture. Its runs did show three points that the
+specification left open, now stated there: that a write to a read-only
+register is ignored without an error, that the counters take a word two
+edges after its take, so that after ``CTRL.CLEAR`` ``CNT_UNCORR`` counts one
+word more than the capture keeps (``test=fault`` checks it at every offset of
+the clear sweep), and that ``FAULT.COL`` makes only the two words of its
+burst uncorrectable. The bench's clear sweep cannot see the core edge of a
+clear, so a clear that dropped the word taken at its own edge would only
+shift the sweep by one offset. The unit bench of the capture
+(``tests/err_capture_unit_tb.sv``, ``make eco-unit``) drives that edge
+directly, and fails on a copy in which the clear wins (``UNIT FAIL 3374
+errors``). Five hand-made faults of the capture (no replacement, replacement
+every time, OVERFLOW kept by a clear, OVERFLOW on the first capture, a wrong
+word count) each failed the unit bench.
+
+Sign-off's mutants on the patched copy caught 29 of 30 and 17 of 20, with
+the same four survivors as release 1.0, since the draw follows each
+expression's text. The two mutants drawn in the capture (``!clear`` inverted
+in ``OVERFLOW``, ``host_rd_ready`` inverted in the take) were caught.

@@ -120,6 +120,10 @@ behind a gate but does not stop it, and the idle figure stayed level.
      - 4.242
      - 33.049
      - 12.84%
+   * - release 1.1, ``8371c49`` (error capture and spares)
+     - 4.286
+     - 33.815
+     - 12.67%
 
 In the idle window of release 1.0 the clock network takes 2.12 mW, the
 sequential cells 1.64 mW and the rest 0.48 mW:
@@ -130,4 +134,18 @@ sequential cells 1.64 mW and the rest 0.48 mW:
    idle          1.643        0.477        2.122          4.242      0.057
    load         15.485        6.425       11.139         33.049     12.316
    FIGURE idle_power_pct 12.84
+   IDLE POWER PASS
+
+Release 1.1 adds 0.044 mW in the idle window, 0.027 of it on the clock
+network: the capture's fields and address queue sit behind the host return's
+gate, which is closed when idle, and only ``VALID``, ``OVERFLOW`` and the
+leaf buffer of the free clock run. The full-load power rises by 0.77 mW, so
+the ratio falls to 12.67%:
+
+.. code-block:: text
+
+   window   sequential combinational        clock standard cells     macros
+   idle          1.651        0.486        2.149          4.286      0.057
+   load         15.848        6.533       11.435         33.815     12.380
+   FIGURE idle_power_pct 12.67
    IDLE POWER PASS

@@ -335,6 +335,15 @@ Hold is at the fast corner.
      - 0 (0)
      - 0
      - 38,042 / 48.3%
+   * - 52_release_1_1
+     - release 1.1, the change on the routed layout of release 1.0
+       (``eco_release_1_1.rst``), commit 8371c49
+     - GDS, views, own checks
+     - +0.918 / 0
+     - +0.491 / +0.141
+     - incremental, 138 and 47 before its own passes
+     - 0
+     - 39,112 / 48.5%
 
 Placement-only trials (runs 03 to 11, 13, 14, 16 to 21 and 25 to 27, and
 seeds of 22, 24 and 29) are not listed; their logs showed no change worth a
@@ -351,3 +360,5 @@ Records
 * ``idle_power.rst``: the idle-power estimate and the flops on the core root.
 * ``bench_findings.rst``: RTL faults that the bench and the reviews found.
 * ``signoff.rst``: the check lines of the sign-off runs.
+* ``eco_release_1_1.rst``: the change of release 1.1 on the layout of 1.0,
+  its trials and what failed on the way.
