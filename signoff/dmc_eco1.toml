@@ -318,12 +318,14 @@ built = "build/eco1/views/dmc_*.sdc"
 # netlist, activity and views, so that make runs the check alone and never
 # the flow or the simulations behind those files.
 
-# Gray pointers, one read-pointer synchronizer moved to the far corner of the placed layout
+# Gray pointers, one read-pointer synchronizer moved to the far corner of the
+# layout, whose wires are taken off, since moving a cell leaves its routed
+# wires as they were; the check then estimates the wires from placement
 [[fault]]
 name = "gray_far_synchronizer"
 release = true
 needs = ["build/flow/results/sky130hd/dmc/eco1/6_final.def"]
-build = "mkdir -p build/faults && sed -f tests/cases/gray_far_synchronizer.sed build/flow/results/sky130hd/dmc/eco1/6_final.def > build/faults/gray.def && ! cmp -s build/faults/gray.def build/flow/results/sky130hd/dmc/eco1/6_final.def && cp build/faults/gray.def build/flow/results/sky130hd/dmc/eco1/6_final.def"
+build = "mkdir -p build/faults && sed -f tests/cases/gray_far_synchronizer.sed build/flow/results/sky130hd/dmc/eco1/6_final.def | awk -f tests/cases/strip_routing.awk > build/faults/gray.def && awk -f tests/cases/strip_routing.awk build/flow/results/sky130hd/dmc/eco1/6_final.def > build/faults/gray_unmoved.def && ! cmp -s build/faults/gray.def build/faults/gray_unmoved.def && cp build/faults/gray.def build/flow/results/sky130hd/dmc/eco1/6_final.def"
 command = "make check-gray CHECKS_DIR=build/eco1/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/eco1/6_final.def"
 says = "GRAY SKEW FAIL"
 
