@@ -431,9 +431,12 @@ patched netlist decides what the vectors only suggest.
 
 The stage on the database then sweeps the logic left without loads, adds the
 spare cells, places each new cell at the centre of the cells that it joins,
-takes each new flip-flop's clock, reset and scan enable from the nearest
-register on the same net, and stitches it into the chain ahead of that
-register. Two rounds of repair follow, on placement estimates and then on the
+takes each new flip-flop's reset and scan enable from the nearest register on
+the same net, and stitches it into the chain ahead of the nearest register of
+its clock. The new flip-flops of each clock gate get leaf buffers of their
+own, one for every group of at most 12 flops within 60 um, each driven from
+the net above the nearest leaf buffer of that gate, so the leaves of 1.0 keep
+their loads and slews. Two rounds of repair follow, on placement estimates and then on the
 global routes, each with every start cell held, and detailed placement moves
 only new cells while every start cell is LOCKED. Only the nets whose pins
 changed are routed again.
