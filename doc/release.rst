@@ -1,5 +1,325 @@
+Releases
+========
+
+Duffeyra-DMC is the address-protected DDR2 command and data path in sky130hd
+at 80 MHz, one flat block of 2248.895 by 1506.005 um with six SRAM macros,
+five clock domains and nine scan chains. Release 1.1 is current. Release 1.0
+stays buildable: ``make signoff`` rebuilds it from the frozen RTL and scripts,
+signs it off with ``signoff/dmc.toml``, and then makes and signs off release
+1.1 on its routed database.
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed layout of commit ``8371c49``: release 1.0 with
+the error capture registers ``ERR_ADDR`` and ``ERR_INFO`` and 384 spare cells,
+added by a scripted change on the routed database of 1.0. It is signed off
+with nothing open. Every target holds in both modes, every own check passes
+on its layout, and sign-off's ``frozen`` check found the start layout kept as
+its configuration asks.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The counters and interrupt flags of release 1.0 tell software that a read
+came back corrected or uncorrectable, but not which read. The safety
+software needs the address to retire a failing row, and the word number to
+tell a pin fault, where every word of a read fails through the address
+check, from a weak cell. Release 1.1 keeps the first error word since the
+last clear: its read's block address and ID, its word number and status, a
+``VALID`` bit and an ``OVERFLOW`` bit, with an uncorrectable word replacing a
+held corrected one once (interface specification, Error capture). Ports,
+interrupts, counters, the read return and the row-hit throughput are
+unchanged.
+
+A later fix should need only metal masks, so the same change places 384
+spare cells (NAND2, NOR2, inverters, MUX2, flip-flops with reset and tie
+cells) in 24 groups over the west band, the host band, the PHY band and the
+inner channel (implementation plan, Spare cells). The integration notes list
+them.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The RTL of release 1.0 is frozen and its scripts stay as they are, so
+``make`` rebuilds the database of 1.0. The change of the RTL, the reference
+model, the testbench and the specification is ``eco/release_1_1.patch``,
+which ``make`` applies to a copy under ``build/eco1/src``. The copy is
+synthesized on its own, and ``flow/eco/eco_function.tcl`` carries the
+changed cones into the routed database, sweeps the dead logic, adds the
+spares, places only the new cells with every start cell LOCKED, stitches the
+95 new flip-flops into the scan chains, gives them 13 clock leaf buffers of
+their own, repairs, routes only the changed nets, fills and writes the GDS.
+``runs/eco_release_1_1.rst`` records the trials.
+
+The release was built from an empty build folder in a clean clone of commit
+``8371c49``, placed where sign-off compares the project's copy of the
+specification's limits:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_ARGS=--record
+   signoff run signoff/dmc_eco1.toml -j 8 --release --out build/signoff/release_1_1
+
+``make signoff`` rebuilt release 1.0 and signed it off (SIGNOFF PASS, 30
+checks passed, every figure equal to 1.0's), ran every own check on its
+layout, made release 1.1, wrote and checked its views, signed it off with
+``signoff/dmc_eco1.toml`` (SIGNOFF PASS, 31 checks passed, ``frozen``
+passing) and ran every own check on its layout. All of it took 112 minutes
+at 8 threads and exited 0. The figures of release 1.1 were recorded in
+``runs/signoff.csv`` (commit ``1e1545f``), and a release run then judged the
+same build with the release bars, the lock compared and the project's eight
+faults planted in the layout of 1.1. It passed every check but one fault: the
+Gray fault moved a synchronizer in the routed DEF, whose wires stayed as they
+were, so the Gray check read the same delays and passed. Commit ``658fa28``
+takes the signal wires off in that fault, so that the check estimates them
+from placement (it passes on the unmoved layout without wires, at 1.364 ns
+and 0.177 ns, and fails with the synchronizer moved, at a skew of 1.299 ns),
+and changes nothing that the build reads. The release run of ``658fa28`` on
+the same build took 38 minutes, and its check lines were:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 2 s
+   PASS  rebuilt      6 of 6 items passed, 6 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  crossings    12 of 12 items passed, 130 s
+   PASS  placement    4 of 4 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 266 s
+   PASS  frozen       9 of 9 items passed, 349 s
+   PASS  antenna      1 of 1 items passed, 553 s
+   PASS  parasitics   3 of 3 items passed, 647 s
+   PASS  electrical   19 of 19 items passed, 651 s
+   PASS  slack        45 of 45 items passed, 657 s
+   PASS  corners      12 of 12 items passed, 657 s
+   PASS  routing      6 of 6 items passed, 756 s
+   PASS  coverage     3 of 3 items passed, 764 s
+   PASS  macros       7 of 7 items passed, 873 s
+   PASS  equiv        6 of 6 items passed, 874 s
+   PASS  rtl          7 of 7 items passed, 965 s
+   PASS  clocks       22 of 22 items passed, 987 s
+   PASS  constrained  19 of 19 items passed, 988 s
+   PASS  sdc          25 of 25 items passed, 988 s
+   PASS  exceptions   3 of 3 items passed, 988 s
+   PASS  bench        20 of 20 items passed, 992 s
+   PASS  gatesim      24 of 24 items passed, 1089 s
+   PASS  power        8 of 8 items passed, 1096 s
+   PASS  ir           2 of 2 items passed, 1212 s
+   PASS  mutants      2 of 2 items passed, 1277 s
+   PASS  lvs          10 of 10 items passed, 1491 s
+   PASS  drc          3 of 3 items passed, 1999 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 320 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_eco1: 33 passed; not applicable: levels
+
+The frozen layout
+~~~~~~~~~~~~~~~~~
+
+``[frozen]`` in ``signoff/dmc_eco1.toml`` starts from the routed DEF of release
+1.0 and keeps the ports, the pin shapes, the pin order, the outline, the
+placement of every start cell, the clock tree and the met5 straps with their
+via4. Its ``except`` list names the sinks and leaf buffers that the clock
+tree gains and the 124 start cells that the change left without loads and
+swept, with the reason.
+
+.. list-table:: The change against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1
+   * - Cells added
+     - at most 1,300
+     - 1,194 (384 spares, 95 flip-flops, 13 clock leaf buffers, the copied
+       cones, joins, repair buffers and antenna diodes)
+   * - Start cells moved
+     - 0
+     - 0
+   * - Start cells resized
+     - 0
+     - 0
+   * - Start cells removed
+     - the dead logic
+     - 124
+   * - Nets routed again
+     - at most 2,200
+     - 1,924
+   * - met5 and via4
+     - unchanged
+     - unchanged
+   * - Ports, pins, pin order, outline
+     - unchanged
+     - unchanged
+
+.. list-table:: Slack before and after the change, sign-off, 5% OCV
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+   * - Setup, functional, ss_100C_1v60
+     - +1.346 ns
+     - +0.957 ns
+   * - Setup, shift, ss_100C_1v60
+     - +18.279 ns
+     - +18.278 ns
+   * - Hold, functional, ff_n40C_1v95
+     - +0.068 ns
+     - +0.083 ns
+   * - Hold, shift, ff_n40C_1v95
+     - +0.106 ns
+     - +0.107 ns
+
+The worst setup path of 1.1 runs from ``host_rd_ready`` into the host output
+register, as in 1.0, and lost 0.39 ns to the load of the capture on that
+input.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures are from the release run of release 1.1, the own checks'
+from ``make signoff`` in the same clone. The column of 1.0 repeats its
+release figures.
+
+.. list-table:: Targets against release 1.1
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack, both modes
+     - 0 ns at ss_100C_1v60
+     - +0.957 ns (functional), +18.278 ns (shift)
+     - +1.346 ns, +18.279 ns
+   * - Hold slack, both modes
+     - 0 ns at every corner
+     - +0.083 ns (functional, ff), +0.107 ns (shift, ff)
+     - +0.068 ns, +0.106 ns
+   * - ``core_clk`` insertion delay
+     - 3.5 ns
+     - 3.005 ns (ss, own script)
+     - 2.986 ns
+   * - ``core_clk`` skew
+     - 0.6 ns
+     - 0.312 ns (ss, own script), sign-off's clock skew 0.284 ns
+     - 0.293 ns, 0.269 ns
+   * - Clock pin slew, typical corner
+     - 150 ps (sign-off)
+     - 114 ps
+     - 94 ps
+   * - Lane clock insertion delay and skew
+     - 3.0 ns and 0.5 ns
+     - 1.314 ns and 0.017 ns (``lane_clk1``, ss)
+     - 1.313 ns and 0.017 ns
+   * - Gray pointer buses, delay and bit-to-bit skew
+     - 6.0 ns and 1.0 ns
+     - 1.404 ns and 0.185 ns (ss)
+     - 1.404 ns and 0.185 ns
+   * - SRAM input slew
+     - 0.5 ns (slew plan)
+     - 0.326 ns (ss), 0.134 ns (ff)
+     - 0.326 ns, 0.134 ns
+   * - Idle standard-cell power
+     - 15% of full load
+     - 12.67% (4.286 of 33.815 mW, tt)
+     - 12.84%
+   * - Static IR drop, each SRAM at 4 mW
+     - 3% per rail
+     - 0.165% (``VDD``, 2.98 mV)
+     - 0.165%
+   * - Read return
+     - 12 core cycles
+     - 9.22 cycles worst over 711 reads
+     - 9.22 cycles
+   * - Row-hit throughput
+     - 8 cycles a request
+     - 8.00 cycles
+     - 8.00 cycles
+   * - Placed cells
+     - about 37,000 (ceiling 74,000)
+     - 39,112 (31,458 synthesized from the patched copy), 48.5% of the core
+     - 38,042, 48.3%
+   * - Outline
+     - fixed at RTL freeze
+     - 2248.895 by 1506.005 um, unchanged
+     - same
+   * - Scan
+     - every flip-flop of the logic on nine chains
+     - chains of 1,265, 1,345, 1,257, 1,258, 1,272, 273, 273, 273 and 160
+       flops, flushed by the shift simulation; the 48 spare flip-flops are
+       on no chain
+     - 1,257 to 1,272 in the core chains
+   * - DRC and LVS
+     - clean
+     - DRC 3 of 3 items, 0 violations, LVS 10 of 10
+     - clean
+   * - Coverage and mutants, patched RTL
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 99.6% and 99.4%, 96.7% and 85%
+     - 99.6% and 99.3%, 96.7% and 85%
+
+What is handed over
+~~~~~~~~~~~~~~~~~~~
+
+The LEF abstract, the timing models and the SDCs of release 1.1 are
+committed under ``views/release_1_1/``, beside those of 1.0 under
+``views/``, and ``[[rebuilt]]`` in ``signoff/dmc_eco1.toml`` compares them
+with the views that ``make eco-handoff`` writes into ``build/eco1/views/``;
+the release run found all six equal. ``make eco-handoff`` also collects the
+GDS, the netlist and each corner's parasitics there.
+
+The LEF of 1.1 is not equal to 1.0's. Its macro size, pins, pin shapes and
+blockages are, but the antenna figures of 11 pins differ (``host_req_id[3]``,
+``host_req_id[6]``, ``host_wr_data[37]``, ``host_wr_data[43]``,
+``host_wr_data[53]`` and six of ``lane0_data``), because the router moved
+those ports' nets to make room while it routed the changed nets beside them.
+An SoC that placed 1.0 must read the new LEF for its antenna check.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off has nothing open: ``signoff/pending`` is empty. The items of 1.0
+stay listed, with these of the change:
+
+* The same four mutants survive on the patched bench (29 of 30 and 17 of 20
+  caught). The two drawn in the capture were caught, and the unit bench
+  (``make eco-unit``) catches five hand-made faults of the capture, among
+  them a clear that wins over a take at one edge.
+* The placed count is 39,112, 6% over the planned 37,000, with the 384
+  spares and the capture on top of 1.0's 38,042.
+* Chain 1 holds 1,345 flops against 1,257 to 1,272 in the other core chains,
+  since most new flops lie beside its flops in the host band.
+* ``rst_apb_n`` during the APB transfer of a clear is not tested (design
+  review E7).
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.0 apply, and these:
+
+* Sign-off's rtl check still rests one compare point between the RTL and the
+  synthesized netlist (``u_formatter.recheck_fail``) on 20,000 random cycles.
+  The project's own equivalence proof of the placed netlist in CI does not
+  decide it either: its log gives two verdicts, both EQUIVALENT with
+  ``scan_en`` at 0, the placed netlist against the synthesized one register
+  by register (16,617 compare points, all compared) and the synthesized
+  netlist against the RTL with registers not paired (636 compare points at
+  the outputs and macro pins, all compared). The first pairs the register
+  only between two netlists, and the second names no register, so it covers
+  the point only through what the outputs show of it. That proof runs on the
+  netlist of release 1.0; the routed netlist of 1.1 is proven by sign-off's
+  equiv and rtl checks alone.
+* The change's comparison of functions draws random vectors and only
+  suggests which register inputs changed. Sign-off's equivalence check of the
+  routed netlist against the patched synthesis decides it, and passed.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Duffeyra-DMC is the routed layout of commit ``512da17``: the
 address-protected DDR2 command and data path in sky130hd at 80 MHz, one flat
@@ -9,7 +329,7 @@ nothing open. Every target of the requirements holds in both modes, and every
 own check passes on the same layout.
 
 How it was made
----------------
+~~~~~~~~~~~~~~~
 
 The release was built from an empty build folder in a clean clone of commit
 ``512da17``, placed where sign-off compares the project's copy of the
@@ -84,7 +404,7 @@ sequences raised from 99.3% to 99.6% of lines and from 99.1% to 99.3% of
 branches.
 
 What is handed over
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The LEF abstract, the timing models and the SDCs are committed under
 ``views/``. Each starts with a line that names the target that generated it.
@@ -150,7 +470,7 @@ the resets, the PHY's obligations, scan and the SRAMs, with the figures of
 this release.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below is from the release (commit ``512da17``): sign-off's from
 the release run, the own checks' from ``make signoff`` in the same clone. The
@@ -243,7 +563,7 @@ clock.
      - release run
 
 The own checks on bad inputs
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release run planted one fault from ``tests/cases/`` in a copy of the
 project for each own check and ran the check there. Each check had to fail
@@ -290,7 +610,7 @@ with the message given, and each did.
      - ``SRAM SLEW FAIL``
 
 Open and listed items
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off has nothing open: ``signoff/pending`` is empty and the testbench
 has no pending list. The items below stay listed with their reasons.
@@ -310,7 +630,7 @@ has no pending list. The items below stay listed with their reasons.
   straps would join the block's.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAMs have a typical timing and power view only, so every corner times
   them with it and a derate of 10% each way, and their power and the static
@@ -333,7 +653,7 @@ Known limits
   exception that names pins or ports.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make signoff`` in a clean clone of commit ``512da17`` rebuilds the release
 to the same views. The builds of commits ``3681ac1`` and ``512da17`` gave the

@@ -253,3 +253,108 @@ the first twelve lines of the report, so the verdict line was cut off. Commit
 built again from the start. The LEF, Liberty, SDC, netlist and SPEF of the two
 builds are equal byte for byte, and the GDS differs only inside the time
 stamps of its 419 library and structure records.
+
+Release 1.1
+-----------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of commit
+``8371c49``, placed where the lock is compared, took 112 minutes. It rebuilt
+release 1.0 and signed it off with ``signoff/dmc.toml`` (SIGNOFF PASS, 30
+checks passed, the same figures as release 1.0), ran the own checks on that
+layout, made release 1.1 on it and signed that off with
+``signoff/dmc_eco1.toml``, and ran the own checks on the layout of 1.1. Every
+own check passed on both layouts. The sign-off of 1.1 printed:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 3 s
+   PASS  rebuilt      6 of 6 items passed, 7 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  design       14 of 14 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  equiv        6 of 6 items passed, 243 s
+   PASS  bench        20 of 20 items passed, 270 s
+   PASS  grid         7 of 7 items passed, 280 s
+   PASS  frozen       9 of 9 items passed, 295 s
+   PASS  placement    4 of 4 items passed, 314 s
+   PASS  crossings    12 of 12 items passed, 329 s
+   PASS  antenna      1 of 1 items passed, 344 s
+   PASS  macros       7 of 7 items passed, 345 s
+   PASS  coverage     3 of 3 items passed, 464 s
+   PASS  parasitics   3 of 3 items passed, 610 s
+   PASS  electrical   19 of 19 items passed, 611 s
+   PASS  slack        45 of 45 items passed, 616 s
+   PASS  corners      12 of 12 items passed, 618 s
+   PASS  routing      6 of 6 items passed, 893 s
+   PASS  rtl          7 of 7 items passed, 923 s
+   PASS  power        8 of 8 items passed, 939 s
+   PASS  clocks       22 of 22 items passed, 990 s
+   PASS  constrained  19 of 19 items passed, 990 s
+   PASS  sdc          25 of 25 items passed, 990 s
+   PASS  exceptions   3 of 3 items passed, 990 s
+   PASS  gatesim      24 of 24 items passed, 1015 s
+   PASS  ir           2 of 2 items passed, 1089 s
+   PASS  mutants      2 of 2 items passed, 1163 s
+   PASS  lvs          10 of 10 items passed, 1232 s
+   PASS  drc          3 of 3 items passed, 2198 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       8 faults are planted only at a release; no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmc_eco1: 31 passed; not applicable: levels, faults, record
+
+The first release run (``signoff run signoff/dmc_eco1.toml -j 8 --release``,
+commit ``1e1545f``, the same build) took 40 minutes and ended with one fault
+not caught:
+
+.. code-block:: text
+
+   FAIL  faults       7 of 8 items passed, 351 s
+           fail gray_far_synchronizer: the command exited with 0 and did not print 'GRAY SKEW FAIL'
+   SIGNOFF FAIL dmc_eco1 (not signed off): 32 passed; failed: faults; not applicable: levels
+
+Moving a cell in a routed DEF leaves its wires, so the Gray check, which
+extracts the routed wires, read the same delays. The fault now also takes the
+signal wires off (``tests/cases/strip_routing.awk``), so that the check
+estimates them from placement. Run by hand on the layout of 1.1, the check
+passed with the wires taken off (1.364 ns, skew 0.177 ns) and failed with the
+synchronizer moved as well (``GRAY SKEW FAIL``, skew 1.299 ns). The release
+run of commit ``658fa28`` on the same build printed:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 2 s
+   PASS  rebuilt      6 of 6 items passed, 6 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  crossings    12 of 12 items passed, 130 s
+   PASS  placement    4 of 4 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 266 s
+   PASS  frozen       9 of 9 items passed, 349 s
+   PASS  antenna      1 of 1 items passed, 553 s
+   PASS  parasitics   3 of 3 items passed, 647 s
+   PASS  electrical   19 of 19 items passed, 651 s
+   PASS  slack        45 of 45 items passed, 657 s
+   PASS  corners      12 of 12 items passed, 657 s
+   PASS  routing      6 of 6 items passed, 756 s
+   PASS  coverage     3 of 3 items passed, 764 s
+   PASS  macros       7 of 7 items passed, 873 s
+   PASS  equiv        6 of 6 items passed, 874 s
+   PASS  rtl          7 of 7 items passed, 965 s
+   PASS  clocks       22 of 22 items passed, 987 s
+   PASS  constrained  19 of 19 items passed, 988 s
+   PASS  sdc          25 of 25 items passed, 988 s
+   PASS  exceptions   3 of 3 items passed, 988 s
+   PASS  bench        20 of 20 items passed, 992 s
+   PASS  gatesim      24 of 24 items passed, 1089 s
+   PASS  power        8 of 8 items passed, 1096 s
+   PASS  ir           2 of 2 items passed, 1212 s
+   PASS  mutants      2 of 2 items passed, 1277 s
+   PASS  lvs          10 of 10 items passed, 1491 s
+   PASS  drc          3 of 3 items passed, 1999 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 320 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_eco1: 33 passed; not applicable: levels
