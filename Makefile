@@ -27,10 +27,13 @@ help:
 	@echo "make route        flow through detailed routing, fill and GDS"
 	@echo "make handoff      hand-off GDS, LEF, Liberty, netlist, SPEF and SDC, with the view check"
 	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
-	@echo "make signoff      whole sign-off of releases 1.0 and 1.1 and the own checks on both layouts"
+	@echo "make signoff      whole sign-off of releases 1.0, 1.1 and 1.2 and the own checks on each layout"
 	@echo "make eco-route    release 1.1: the change on the routed layout of 1.0"
 	@echo "make eco-bench    release 1.1: lock, design, bench, coverage and mutants of the patched copy"
 	@echo "make eco-handoff  release 1.1: hand-off views"
+	@echo "make eco2-route   release 1.2: the metal-only change on the routed layout of 1.1"
+	@echo "make eco2-bench   release 1.2: lock, design, bench, coverage and mutants of the copy with both patches"
+	@echo "make eco2-handoff release 1.2: hand-off views"
 	@echo "make inventory    cells of the routed layout by stage, region and limit served"
 	@echo "make worst-paths  worst path of each class in both modes, from sign-off's parasitics"
 	@echo "make floorplan-picture  doc/floorplan.png from the routed layout"
@@ -120,7 +123,7 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/placed
 
 .PHONY: ci
-ci: check-codes bench eco-bench eco-unit synth place check-floorplan early eqcheck-placed
+ci: check-codes bench eco2-bench eco-unit synth place check-floorplan early eqcheck-placed
 	@echo "ci: done"
 
 # Hand-off views of the routed layout
@@ -149,16 +152,44 @@ $(VIEWS_DIR)/dmc_%.spef: $(VIEWS_DIR)/dmc_%.lib
 .PHONY: bad-inputs
 bad-inputs: check-bad-inputs check-views-bad
 
-# Whole sign-off of release 1.0, then of release 1.1 on its layout
-# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
-.PHONY: signoff
+# Whole sign-off of releases 1.0, 1.1 and 1.2, with the own checks on each
+# layout. Sign-off runs one release at a time, with the own checks of the
+# next release beside it; the builds of 1.1 and 1.2 run beside the own checks
+# of 1.0. SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
+SIDE_DIR = $(DMC_BUILD)/side
+SIGNOFF_FAILED = $(DMC_BUILD)/signoff.failed
+
+# Run sign-off of configuration $(1) into log $(2) while make target $(3) runs beside it
+define SIGNOFF_BESIDE
+@echo "signoff: $(1) beside make $(3), log in $(SIDE_DIR)/$(3).log"
+$(MAKE) $(3) > $(SIDE_DIR)/$(3).log 2>&1 & side=$$!; \
+  set -o pipefail; $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(2) || touch $(SIGNOFF_FAILED); \
+  wait $$side || { echo "signoff: make $(3) failed"; touch $(SIGNOFF_FAILED); }; \
+  cat $(SIDE_DIR)/$(3).log
+endef
+
+.PHONY: signoff checks-1.0 eco-builds eco2-builds
 signoff: route handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
-	rm -f $(DMC_BUILD)/signoff.failed
-	set -o pipefail; $(SIGNOFF) run signoff/dmc.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/signoff.log \
-	  || touch $(DMC_BUILD)/signoff.failed
-	$(MAKE) -k checks CHECKS_DEF=$(FLOW_RESULTS)/6_final.def || touch $(DMC_BUILD)/signoff.failed
-	$(MAKE) eco-signoff || touch $(DMC_BUILD)/signoff.failed
-	test ! -e $(DMC_BUILD)/signoff.failed
+	rm -f $(SIGNOFF_FAILED)
+	mkdir -p $(SIDE_DIR)
+	@echo "signoff: builds of releases 1.1 and 1.2 beside the own checks of 1.0, log in $(SIDE_DIR)/checks-1.0.log"
+	$(MAKE) checks-1.0 > $(SIDE_DIR)/checks-1.0.log 2>&1 & side=$$!; \
+	  $(MAKE) eco-builds eco2-builds || touch $(SIGNOFF_FAILED); \
+	  wait $$side || { echo "signoff: the own checks of 1.0 failed"; touch $(SIGNOFF_FAILED); }; \
+	  cat $(SIDE_DIR)/checks-1.0.log
+	$(call SIGNOFF_BESIDE,dmc,$(DMC_BUILD)/signoff.log,eco-checks)
+	$(call SIGNOFF_BESIDE,dmc_eco1,$(DMC_BUILD)/eco1_signoff.log,eco2-checks)
+	set -o pipefail; $(SIGNOFF) run signoff/dmc_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/eco2_signoff.log \
+	  || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
+
+checks-1.0:
+	$(MAKE) -k checks CHECKS_DEF=$(FLOW_RESULTS)/6_final.def
+
+eco-builds: eco-route eco-handoff $(ECO_SYNTH) $(ECO_DESIGN)
+
+eco2-builds: eco2-route eco2-handoff $(ECO2_SYNTH) $(ECO2_DESIGN)
 
 # Release 1.1, on the layout of this one
 include mk/eco.mk
+include mk/eco2.mk

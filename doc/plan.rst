@@ -184,6 +184,30 @@ own status) and about 500 gates. The change on the layout swaps each new
 flip-flop for its scan twin and stitches it into the chain ahead of the
 nearest flop of its clock.
 
+Counters and the capture (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the counters took every word by its status at the port, two
+edges after the take, through the registered interrupt events. A clear at the
+edge after a take therefore dropped the word from the capture but counted it,
+and the eighth word of a read was counted by its read's worst status while the
+capture took it by its own. Release 1.2 counts each error word as the capture
+takes it. The read return decodes the head word's own status at the take
+(``ecc_corr_count`` and ``ecc_uncorr_count``), and the counters' event register
+takes that, so each word is counted one edge after its take and a clear at any
+edge drops or keeps a word in the counters and the capture alike. The
+interrupt events keep the port's status and their register, so
+``IRQ_STATUS`` is unchanged.
+
+The counters are clocked by the scheduler's gate, whose enable is registered,
+so a request must come a cycle before the edge where the counter changes. The
+registered events came a cycle too late for a count one edge after the take,
+so the register block also asks for the gate while the head word has an error
+of its own (``ecc_count_wake``). The gate is then open one edge more for each
+error word that waits at the port, which costs nothing while the block is
+idle. The change needs no new register, so it fits the spare gates of 1.1
+(Change of release 1.2).
+
 Read return budget
 ------------------
 
@@ -453,6 +477,15 @@ MUX2, and a new state bit takes a flip-flop with reset. Each group holds two
 spare flip-flops are plain flops, because a fix that uses one would reconnect
 its scan pins by hand. Their outputs drive nothing, and they are on no chain.
 
+A change that uses a spare flip-flop gives up scan on it. The flop has no scan
+input, so it stays off the nine chains: the tester can neither load nor read
+it, the stuck-at faults of the logic that feeds it and of the logic that only
+it drives go untested, and the chains keep their lengths. Its clock pin must
+be joined to a leaf net of its clock, which the clock tree of the start layout
+does not balance for it, so the frozen table lists that pin under ``except``
+with its reason, and the interface specification (Scan) names the flop as off
+the chains.
+
 There are 24 groups, 384 cells against 38,042 in release 1.0:
 
 * eight in the west band, two columns of four over the queue, scheduler,
@@ -489,3 +522,108 @@ The sign-off configuration of release 1.1 holds these as goals:
      - the nets of about 900 new logic cells and of the 124 swept ones, at
        about two nets each, with the spares' tie nets
 
+Change of release 1.2
+---------------------
+
+Release 1.2 is made on the routed database of release 1.1 with metal alone.
+Its RTL is the copy of 1.1 with ``eco/release_1_2.patch`` applied after
+``eco/release_1_1.patch``, under ``build/eco2/src``, and is synthesized on its
+own for sign-off's equivalence check. Three register inputs change: the two
+ECC bits of the counters' event register, ``count_event_q[2]`` and
+``count_event_q[3]``, and the scheduler's gate enable ``cg_en_q``. In terms of
+the head word's own status (``s0``, ``s1``, bits of ``head_own_status_q``) and
+the take:
+
+* ``count_event_q[2]`` takes ``take & s0 & !s1``
+* ``count_event_q[3]`` takes ``take & s1 & !s0``
+* ``cg_en_q`` takes its old input ORed with ``s0 | s1``
+
+The routed layout of 1.1 already carries every term that these need. The
+capture's error word (``take & (s0 | s1)``) is buffered west to x = 477 um, the
+status bits leave their flops at x = 909 and 946 um, and the old input of
+``cg_en_q`` is driven 60 um from it. With the error word ``e``, the fix is ten
+gates, none of them a flip-flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Function
+     - Spare
+     - Group
+   * - ``not_s1``
+     - ``!s1``
+     - ``inv_2``
+     - ``host_0``, beside the buffer of ``s1``
+   * - ``uncorr``
+     - ``!(s0 | !s1)``
+     - ``nor2_1``
+     - ``west_7``
+   * - ``corr_n``, ``uncorr_n``
+     - ``!(e & !s1)``, ``!(e & uncorr)``
+     - two ``nand2_1``
+     - ``west_7``, 40 um from the error word's buffer
+   * - ``corr_take``, ``uncorr_take``
+     - their inverses, to the two event bits
+     - two ``inv_2``
+     - ``west_7``, 270 um from the event register
+   * - ``own_ok``, ``own_error``
+     - ``!(s0 | s1)`` and its inverse
+     - ``nor2_1``, ``inv_2``
+     - ``west_7``
+   * - ``wake_n``, ``wake``
+     - ``!(old | own_error)`` and its inverse, to ``cg_en_q``
+     - ``nor2_1``, ``inv_2``
+     - ``west_4``, 60 um from ``cg_en_q``
+
+The groups are chosen by ``scripts/eco_metal.py``, which starts each gate in
+the group nearest the middle of its pins and then moves gates between groups
+while the half perimeter of the nets shrinks, counting a net driven by a
+``_1`` spare twice so that the ``inv_2`` drive the long wires. The script
+finds the layout's nets by their function on random vectors, proves the ten
+gates equal to the patched netlist at the three register inputs on 20 rounds
+of 16,384 vectors, and fails if any other input changed. Four of the rounds
+hold every register and port at 0 but the status flops, ``host_rd_valid`` and
+``host_rd_ready``, since random values almost always set the wide OR of the
+scheduler's wake. Sign-off's equivalence check decides what the vectors only
+suggest.
+
+The new wires are about 1,800 um long, most of them ``own_error`` (670 um from
+``west_7`` to ``west_4``), ``not_s1`` (460 um) and the two event bits (260 um
+each). The status flop ``s0`` gains about 370 um of wire and the buffer of
+``s1`` about 210 um. Every driver of a long wire is an ``inv_2`` or a start
+cell of size 2 or more. At the slow corner the event bits' input was 9.3 ns
+early in 1.1, when it came from a register. It now comes from
+``host_rd_ready`` through the error word, which arrives at 11.5 ns with the
+port's 6.5 ns budget, and a NAND2 and an inverter over 270 um add about
+0.6 ns, so about 2 ns of slack was expected. The wake gains about 1 ns over
+its 4.4 ns of slack. Hold gains delay on every changed path.
+
+The stage (``flow/eco/eco_metal.tcl``) reads the routed database of 1.1,
+cuts each used spare input from its tie net and joins it to its net, moves
+the three register inputs to the new nets, takes the wires off the 21 nets
+whose pins changed and routes them again with the rest of the layout as it
+is. It adds, removes, moves and resizes no cell, which it checks against a
+record of every cell, filler, tap and decap included, and then the flow's
+fill and final steps write the GDS.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration of release 1.2 holds these as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - a metal-only change joins placed spares
+   * - ``nets_rerouted``
+     - at most 100
+     - 21 nets whose pins change (10 new, 4 tapped, 2 that lose an endpoint and
+       5 tie nets of the groups used), and the neighbours that the router moves
+       to make room for about 2,500 um of new wire. The first route of the
+       change moved 43.

@@ -1,0 +1,367 @@
+# Duffeyra-DMC release 1.2 sign-off: counters and error capture agree across
+# CTRL.CLEAR, a metal-only change on the layout of release 1.1
+include = "signoff/dmc.limits.toml"
+design = "build/eco2/design.json"
+
+# the copy with both patches, its netlist, and the layout after the change
+[files]
+synth = "build/eco2/synth/dmc.synth.v"
+def = "build/flow/results/sky130hd/dmc/eco2/6_final.def"
+gds = "build/flow/results/sky130hd/dmc/eco2/6_final.gds"
+
+# release 1.1 as the start
+[frozen]
+start = "build/flow/results/sky130hd/dmc/eco1/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["met5", "via4"]
+reason = "the change joins spare cells that release 1.1 placed and routes only the nets that it touched; no cell is added, removed, moved or resized, and the filler, tap and decap cells stay; met5 and via4 carry only the power grid, while met4 also carries signals and stays open to the router"
+
+# targets of the change, derived in the implementation plan under Change of
+# release 1.2
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmc_shift.sdc"]
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan ports, east edge, from the specification's port timing
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# SRAM
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/synth/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM's Liberty limits slew at its address and mask pins to 0.04 ns, the end of its tables, which no cell of the kit drives; the flow holds every SRAM input to 0.5 ns, the default limit of the SRAM's library, and sign-off holds them to the SDC's design limit"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches nine chains after placement, and rewires scan_out"
+
+# Gray pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.wr_ptr_gray*", "u_read_path.u_align.rd_ptr_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, each into a two-flop synchronizer"
+
+# lane overflow toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.overflow_toggle*"]
+reason = "a toggle that changes once for each dropped word, into a two-flop synchronizer"
+
+# register handshake and interrupt status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_apb_end.req", "u_apb_regs.u_core_end.ack"]
+reason = "the request and acknowledge of a four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core_end.irq_status*"]
+reason = "interrupt status flags, each set and cleared by the core and held for many APB cycles, into a two-flop synchronizer"
+
+# held data and elastic-buffer words
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_apb_end.held_*", "u_apb_regs.u_apb_end.timing*"]
+reason = "the APB end holds the access and the timing values from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_core_end.ack_rdata*", "u_apb_regs.u_core_end.ack_error*"]
+reason = "the core end holds the read data and the error from before the acknowledge rises until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.ebuf_data*"]
+reason = "each lane word is written before the write pointer that covers it, and the core reads it only after that pointer is synchronized"
+
+# lane resets
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.u_core_end.lane_rst_n*"]
+modes = ["func"]
+reason = "the core clears each lane domain asynchronously; after one cycle at the start of the start-up count the clear is asserted again and released for good only at the count's end, while the lane clock is stopped and before the first read, so no lane edge meets the final release"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through a reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester holds both resets high while it shifts"
+
+# power
+# The SoC's met5 straps lie on the block's and carry the supply in across the
+# west and east edges, so each strap is fed at both of its ends. The points
+# below were written by scripts/power_sources.py from the routed DEF; the
+# floorplan fixes them.
+[power]
+workload = "test=workload,seed=1"
+sources.VDD = [
+  ["met5", 10.920, 38.080], ["met5", 2238.020, 38.080],
+  ["met5", 10.920, 65.280], ["met5", 2238.020, 65.280],
+  ["met5", 10.920, 92.480], ["met5", 2238.020, 92.480],
+  ["met5", 10.920, 119.680], ["met5", 2238.020, 119.680],
+  ["met5", 10.920, 146.880], ["met5", 2238.020, 146.880],
+  ["met5", 10.920, 174.080], ["met5", 2238.020, 174.080],
+  ["met5", 10.920, 201.280], ["met5", 2238.020, 201.280],
+  ["met5", 10.920, 228.480], ["met5", 2238.020, 228.480],
+  ["met5", 10.920, 255.680], ["met5", 2238.020, 255.680],
+  ["met5", 10.920, 282.880], ["met5", 2238.020, 282.880],
+  ["met5", 10.920, 310.080], ["met5", 2238.020, 310.080],
+  ["met5", 10.920, 337.280], ["met5", 2238.020, 337.280],
+  ["met5", 10.920, 364.480], ["met5", 2238.020, 364.480],
+  ["met5", 10.920, 391.680], ["met5", 2238.020, 391.680],
+  ["met5", 10.920, 418.880], ["met5", 2238.020, 418.880],
+  ["met5", 10.920, 446.080], ["met5", 2238.020, 446.080],
+  ["met5", 10.920, 473.280], ["met5", 2238.020, 473.280],
+  ["met5", 10.920, 500.480], ["met5", 2238.020, 500.480],
+  ["met5", 10.920, 527.680], ["met5", 2238.020, 527.680],
+  ["met5", 10.920, 554.880], ["met5", 2238.020, 554.880],
+  ["met5", 10.920, 582.080], ["met5", 2238.020, 582.080],
+  ["met5", 10.920, 609.280], ["met5", 2238.020, 609.280],
+  ["met5", 10.920, 636.480], ["met5", 2238.020, 636.480],
+  ["met5", 10.920, 663.680], ["met5", 2238.020, 663.680],
+  ["met5", 10.920, 690.880], ["met5", 2238.020, 690.880],
+  ["met5", 10.920, 718.080], ["met5", 2238.020, 718.080],
+  ["met5", 10.920, 745.280], ["met5", 2238.020, 745.280],
+  ["met5", 10.920, 772.480], ["met5", 2238.020, 772.480],
+  ["met5", 10.920, 799.680], ["met5", 2238.020, 799.680],
+  ["met5", 10.920, 826.880], ["met5", 2238.020, 826.880],
+  ["met5", 10.920, 854.080], ["met5", 2238.020, 854.080],
+  ["met5", 10.920, 881.280], ["met5", 2238.020, 881.280],
+  ["met5", 10.920, 908.480], ["met5", 2238.020, 908.480],
+  ["met5", 10.920, 935.680], ["met5", 2238.020, 935.680],
+  ["met5", 10.920, 962.880], ["met5", 2238.020, 962.880],
+  ["met5", 10.920, 990.080], ["met5", 2238.020, 990.080],
+  ["met5", 10.920, 1017.280], ["met5", 2238.020, 1017.280],
+  ["met5", 10.920, 1044.480], ["met5", 2238.020, 1044.480],
+  ["met5", 10.920, 1071.680], ["met5", 2238.020, 1071.680],
+  ["met5", 10.920, 1098.880], ["met5", 2238.020, 1098.880],
+  ["met5", 10.920, 1126.080], ["met5", 2238.020, 1126.080],
+  ["met5", 10.920, 1153.280], ["met5", 2238.020, 1153.280],
+  ["met5", 10.920, 1180.480], ["met5", 2238.020, 1180.480],
+  ["met5", 10.920, 1207.680], ["met5", 2238.020, 1207.680],
+  ["met5", 10.920, 1234.880], ["met5", 2238.020, 1234.880],
+  ["met5", 10.920, 1262.080], ["met5", 2238.020, 1262.080],
+  ["met5", 10.920, 1289.280], ["met5", 2238.020, 1289.280],
+  ["met5", 10.920, 1316.480], ["met5", 2238.020, 1316.480],
+  ["met5", 10.920, 1343.680], ["met5", 2238.020, 1343.680],
+  ["met5", 10.920, 1370.880], ["met5", 2238.020, 1370.880],
+  ["met5", 10.920, 1398.080], ["met5", 2238.020, 1398.080],
+  ["met5", 10.920, 1425.280], ["met5", 2238.020, 1425.280],
+  ["met5", 10.920, 1452.480], ["met5", 2238.020, 1452.480],
+  ["met5", 10.920, 1479.680], ["met5", 2238.020, 1479.680],
+]
+sources.VSS = [
+  ["met5", 10.920, 24.480], ["met5", 2238.020, 24.480],
+  ["met5", 10.920, 51.680], ["met5", 2238.020, 51.680],
+  ["met5", 10.920, 78.880], ["met5", 2238.020, 78.880],
+  ["met5", 10.920, 106.080], ["met5", 2238.020, 106.080],
+  ["met5", 10.920, 133.280], ["met5", 2238.020, 133.280],
+  ["met5", 10.920, 160.480], ["met5", 2238.020, 160.480],
+  ["met5", 10.920, 187.680], ["met5", 2238.020, 187.680],
+  ["met5", 10.920, 214.880], ["met5", 2238.020, 214.880],
+  ["met5", 10.920, 242.080], ["met5", 2238.020, 242.080],
+  ["met5", 10.920, 269.280], ["met5", 2238.020, 269.280],
+  ["met5", 10.920, 296.480], ["met5", 2238.020, 296.480],
+  ["met5", 10.920, 323.680], ["met5", 2238.020, 323.680],
+  ["met5", 10.920, 350.880], ["met5", 2238.020, 350.880],
+  ["met5", 10.920, 378.080], ["met5", 2238.020, 378.080],
+  ["met5", 10.920, 405.280], ["met5", 2238.020, 405.280],
+  ["met5", 10.920, 432.480], ["met5", 2238.020, 432.480],
+  ["met5", 10.920, 459.680], ["met5", 2238.020, 459.680],
+  ["met5", 10.920, 486.880], ["met5", 2238.020, 486.880],
+  ["met5", 10.920, 514.080], ["met5", 2238.020, 514.080],
+  ["met5", 10.920, 541.280], ["met5", 2238.020, 541.280],
+  ["met5", 10.920, 568.480], ["met5", 2238.020, 568.480],
+  ["met5", 10.920, 595.680], ["met5", 2238.020, 595.680],
+  ["met5", 10.920, 622.880], ["met5", 2238.020, 622.880],
+  ["met5", 10.920, 650.080], ["met5", 2238.020, 650.080],
+  ["met5", 10.920, 677.280], ["met5", 2238.020, 677.280],
+  ["met5", 10.920, 704.480], ["met5", 2238.020, 704.480],
+  ["met5", 10.920, 731.680], ["met5", 2238.020, 731.680],
+  ["met5", 10.920, 758.880], ["met5", 2238.020, 758.880],
+  ["met5", 10.920, 786.080], ["met5", 2238.020, 786.080],
+  ["met5", 10.920, 813.280], ["met5", 2238.020, 813.280],
+  ["met5", 10.920, 840.480], ["met5", 2238.020, 840.480],
+  ["met5", 10.920, 867.680], ["met5", 2238.020, 867.680],
+  ["met5", 10.920, 894.880], ["met5", 2238.020, 894.880],
+  ["met5", 10.920, 922.080], ["met5", 2238.020, 922.080],
+  ["met5", 10.920, 949.280], ["met5", 2238.020, 949.280],
+  ["met5", 10.920, 976.480], ["met5", 2238.020, 976.480],
+  ["met5", 10.920, 1003.680], ["met5", 2238.020, 1003.680],
+  ["met5", 10.920, 1030.880], ["met5", 2238.020, 1030.880],
+  ["met5", 10.920, 1058.080], ["met5", 2238.020, 1058.080],
+  ["met5", 10.920, 1085.280], ["met5", 2238.020, 1085.280],
+  ["met5", 10.920, 1112.480], ["met5", 2238.020, 1112.480],
+  ["met5", 10.920, 1139.680], ["met5", 2238.020, 1139.680],
+  ["met5", 10.920, 1166.880], ["met5", 2238.020, 1166.880],
+  ["met5", 10.920, 1194.080], ["met5", 2238.020, 1194.080],
+  ["met5", 10.920, 1221.280], ["met5", 2238.020, 1221.280],
+  ["met5", 10.920, 1248.480], ["met5", 2238.020, 1248.480],
+  ["met5", 10.920, 1275.680], ["met5", 2238.020, 1275.680],
+  ["met5", 10.920, 1302.880], ["met5", 2238.020, 1302.880],
+  ["met5", 10.920, 1330.080], ["met5", 2238.020, 1330.080],
+  ["met5", 10.920, 1357.280], ["met5", 2238.020, 1357.280],
+  ["met5", 10.920, 1384.480], ["met5", 2238.020, 1384.480],
+  ["met5", 10.920, 1411.680], ["met5", 2238.020, 1411.680],
+  ["met5", 10.920, 1438.880], ["met5", 2238.020, 1438.880],
+  ["met5", 10.920, 1466.080], ["met5", 2238.020, 1466.080],
+  ["met5", 10.920, 1493.280], ["met5", 2238.020, 1493.280],
+]
+
+# inputs that the design does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers sit at word addresses, and the specification ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31 to 29, and reserved bits ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer starts on the first cycle of apb_psel, whatever the phase, so that a setup phase during the release of rst_apb_n is not lost; the next cycle is the access phase by the APB protocol, so apb_penable carries nothing that the registers need"
+
+# hand-off views of release 1.2, committed under views/release_1_2/ and written again by make eco2-handoff
+[[rebuilt]]
+committed = "views/release_1_2/dmc.lef"
+built = "build/eco2/views/dmc.lef"
+
+[[rebuilt]]
+committed = "views/release_1_2/dmc_*.lib"
+built = "build/eco2/views/dmc_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_2/dmc_*.sdc"
+built = "build/eco2/views/dmc_*.sdc"
+
+# faults in the own checks
+# Sign-off runs each command once on a clean copy, so every build damages the
+# input in place, where the command reads it. The commands name the layout by
+# relative paths, which no flow rule matches, and give -o for the checks'
+# netlist, activity and views, so that make runs the check alone and never
+# the flow or the simulations behind those files.
+
+# Gray pointers, one read-pointer synchronizer moved to the far corner of the
+# layout, whose wires are taken off, since moving a cell leaves its routed
+# wires as they were; the check then estimates the wires from placement
+[[fault]]
+name = "gray_far_synchronizer"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/eco2/6_final.def"]
+build = "mkdir -p build/faults && sed -f tests/cases/gray_far_synchronizer.sed build/flow/results/sky130hd/dmc/eco2/6_final.def | awk -f tests/cases/strip_routing.awk > build/faults/gray.def && awk -f tests/cases/strip_routing.awk build/flow/results/sky130hd/dmc/eco2/6_final.def > build/faults/gray_unmoved.def && ! cmp -s build/faults/gray.def build/faults/gray_unmoved.def && cp build/faults/gray.def build/flow/results/sky130hd/dmc/eco2/6_final.def"
+command = "make check-gray CHECKS_DIR=build/eco2/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/eco2/6_final.def"
+says = "GRAY SKEW FAIL"
+
+# Clock tree, the write path's clock gate slowed four times, both modes at the slow corner only
+[[fault]]
+name = "clock_slow_gate"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/eco2/6_final.def"]
+build = "cat tests/cases/clock_slow_gate.sdc >> constraints/dmc_func.sdc"
+command = "make check-clock CHECKS_DIR=build/eco2/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/eco2/6_final.def CHECKS_CORNERS=ss_100C_1v60"
+says = "FAIL clock core_clk: skew"
+
+# Scan shift, one scan data pin of chain 6 tied low
+[[fault]]
+name = "scan_broken_chain"
+release = true
+needs = ["build/eco2/checks/netlist/dmc.v"]
+build = "mkdir -p build/faults && sed -f tests/cases/scan_broken_chain.sed build/eco2/checks/netlist/dmc.v > build/faults/scan.v && ! cmp -s build/faults/scan.v build/eco2/checks/netlist/dmc.v && cp build/faults/scan.v build/eco2/checks/netlist/dmc.v"
+command = "make check-scan CHECKS_DIR=build/eco2/checks -o build/eco2/checks/netlist/dmc.v"
+says = "does not flush"
+
+# Four-state reset, the reset pin of the host_rd_valid flop tied high
+[[fault]]
+name = "xcheck_tied_reset"
+release = true
+needs = ["build/eco2/checks/netlist/dmc.v"]
+build = "mkdir -p build/faults && sed -f tests/cases/xcheck_tied_reset.sed build/eco2/checks/netlist/dmc.v > build/faults/xcheck.v && ! cmp -s build/faults/xcheck.v build/eco2/checks/netlist/dmc.v && cp build/faults/xcheck.v build/eco2/checks/netlist/dmc.v"
+command = "make check-xcheck CHECKS_DIR=build/eco2/checks -o build/eco2/checks/netlist/dmc.v"
+says = "host_rd_valid is unknown"
+
+# Idle power, the full-load activity and window given as the idle ones
+[[fault]]
+name = "power_load_as_idle"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/eco2/6_final.def", "build/eco2/checks/power/idle.saif", "build/eco2/checks/power/load.saif"]
+build = "mkdir -p build/faults && awk '{ print $3, $4, $3, $4 }' build/eco2/checks/power/windows.txt > build/faults/windows.txt && cp build/faults/windows.txt build/eco2/checks/power/windows.txt && cp build/eco2/checks/power/load.saif build/eco2/checks/power/idle.saif"
+command = "make check-power CHECKS_DIR=build/eco2/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/eco2/6_final.def -o build/eco2/checks/power/load.saif -o build/eco2/checks/power/idle.saif"
+says = "FAIL idle power is over"
+
+# Floorplan, the lane 1 return buffer turned half round in the placed layout
+[[fault]]
+name = "floorplan_turned_macro"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/base/2_floorplan.def", "build/flow/results/sky130hd/dmc/eco2/6_final.def"]
+build = "mkdir -p build/faults && sed -f tests/cases/floorplan_turned_macro.sed build/flow/results/sky130hd/dmc/eco2/6_final.def > build/faults/floorplan.def && ! cmp -s build/faults/floorplan.def build/flow/results/sky130hd/dmc/eco2/6_final.def && cp build/faults/floorplan.def build/flow/results/sky130hd/dmc/eco2/6_final.def"
+command = "make eco2-check-floorplan ECO_PLACED_DEF=build/flow/results/sky130hd/dmc/eco2/6_final.def ECO_FLOORPLAN_DEF=build/flow/results/sky130hd/dmc/base/2_floorplan.def"
+says = "u_rb1.u_macro is R180, planned R0"
+
+# Hand-off views, an abstract of 100 by 100 um in place of the written one
+[[fault]]
+name = "views_small_abstract"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/eco2/6_final.def", "build/eco2/views/dmc_ss_100C_1v60.lib", "build/eco2/views/dmc_tt_025C_1v80.lib", "build/eco2/views/dmc_ff_n40C_1v95.lib"]
+build = "cp tests/cases/views_small_abstract.lef build/eco2/views/dmc.lef"
+command = "make check-views VIEWS_DIR=build/eco2/views VIEWS_DEF=build/flow/results/sky130hd/dmc/eco2/6_final.def -o build/eco2/views/dmc.lef -o build/eco2/views/dmc_ss_100C_1v60.lib -o build/eco2/views/dmc_tt_025C_1v80.lib -o build/eco2/views/dmc_ff_n40C_1v95.lib -o build/eco2/views/dmc_func.sdc -o build/eco2/views/dmc_shift.sdc"
+says = "FAIL LEF"
+
+# SRAM input slews, against a limit of 0.05 ns that no cell meets
+[[fault]]
+name = "sram_slew_tight_limit"
+release = true
+needs = ["build/flow/results/sky130hd/dmc/eco2/6_final.def"]
+build = "echo 'CHECKS_SRAM_SLEW = 0.05' >> tools/checks.mk"
+command = "make check-sram-slew CHECKS_DIR=build/eco2/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/eco2/6_final.def CHECKS_SRAM_CORNERS=ss_100C_1v60"
+says = "SRAM SLEW FAIL"
