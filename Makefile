@@ -123,7 +123,7 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/placed
 
 .PHONY: ci
-ci: check-codes bench eco2-bench eco-unit synth place check-floorplan early eqcheck-placed
+ci: check-codes bench eco2-bench eco-unit eco2-unit synth place check-floorplan early eqcheck-placed
 	@echo "ci: done"
 
 # Hand-off views of the routed layout

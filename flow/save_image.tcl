@@ -17,11 +17,23 @@ gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Layers/met5" visible false
 
-# Save the whole die
+# Save the whole die, or the area in um that IMAGE_AREA gives
 set width 1600
 if {[info exists ::env(IMAGE_WIDTH)]} {
   set width $::env(IMAGE_WIDTH)
 }
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
-  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width $width $::env(IMAGE_FILE)
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
+
+# Show only the nets that IMAGE_NETS names, over the cells
+if {[info exists ::env(IMAGE_NETS)]} {
+  gui::set_display_controls "Nets/*" visible false
+  foreach name $::env(IMAGE_NETS) {
+    select -type Net -name $name -highlight 0
+  }
+}
+save_image -area $area -width $width $::env(IMAGE_FILE)

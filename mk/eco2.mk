@@ -116,3 +116,32 @@ eco2-signoff: eco2-route eco2-handoff $(ECO2_SYNTH) $(ECO2_DESIGN)
 	  || touch $(DMC_BUILD)/eco2_signoff.failed
 	$(MAKE) eco2-checks || touch $(DMC_BUILD)/eco2_signoff.failed
 	test ! -e $(DMC_BUILD)/eco2_signoff.failed
+
+# Unit bench of the counters with the capture, at every edge around a take,
+# and on a copy whose counters take a word two edges after its take, which
+# must fail
+ECO2_UNIT_DIR = $(ECO2_DIR)/unit
+ECO2_UNIT_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module err_counters_unit_tb
+ECO2_UNIT_RTL = $(ECO2_SRC)/rtl/dmc_pkg.sv $(ECO2_SRC)/rtl/dmc_regs_pkg.sv $(ECO2_SRC)/rtl/dmc_sync.sv
+
+.PHONY: eco2-unit
+eco2-unit: $(ECO2_DESIGN)
+	@echo "eco2-unit: counters and capture unit bench, logs in $(ECO2_UNIT_DIR)"
+	rm -rf $(ECO2_UNIT_DIR)
+	mkdir -p $(ECO2_UNIT_DIR)/bad/rtl
+	$(ECO2_UNIT_BUILD) --Mdir $(ECO2_UNIT_DIR)/good -o unit $(ECO2_UNIT_RTL) $(ECO2_SRC)/rtl/dmc_regs_core.sv \
+	  $(ECO2_SRC)/rtl/dmc_err_capture.sv $(ECO2_SRC)/tests/err_counters_unit_tb.sv > $(ECO2_UNIT_DIR)/good_build.log 2>&1 \
+	  || { tail -20 $(ECO2_UNIT_DIR)/good_build.log; exit 1; }
+	$(ECO2_UNIT_DIR)/good/unit > $(ECO2_UNIT_DIR)/good.log 2>&1 || { tail -20 $(ECO2_UNIT_DIR)/good.log; exit 1; }
+	grep -qx 'UNIT PASS' $(ECO2_UNIT_DIR)/good.log && ! grep -q 'UNIT FAIL' $(ECO2_UNIT_DIR)/good.log \
+	  || { tail -5 $(ECO2_UNIT_DIR)/good.log; exit 1; }
+	@echo "eco2-unit: UNIT PASS on the counters and capture of 1.2"
+	cp $(ECO2_SRC)/rtl/dmc_regs_core.sv $(ECO2_UNIT_DIR)/bad/rtl/
+	patch -p1 -s -d $(ECO2_UNIT_DIR)/bad < $(ECO2_SRC)/tests/cases/counters_two_edges.patch
+	! cmp -s $(ECO2_SRC)/rtl/dmc_regs_core.sv $(ECO2_UNIT_DIR)/bad/rtl/dmc_regs_core.sv
+	$(ECO2_UNIT_BUILD) --Mdir $(ECO2_UNIT_DIR)/bad_obj -o unit $(ECO2_UNIT_RTL) $(ECO2_UNIT_DIR)/bad/rtl/dmc_regs_core.sv \
+	  $(ECO2_SRC)/rtl/dmc_err_capture.sv $(ECO2_SRC)/tests/err_counters_unit_tb.sv > $(ECO2_UNIT_DIR)/bad_build.log 2>&1 \
+	  || { tail -20 $(ECO2_UNIT_DIR)/bad_build.log; exit 1; }
+	$(ECO2_UNIT_DIR)/bad_obj/unit > $(ECO2_UNIT_DIR)/bad.log 2>&1 || true
+	grep -q 'UNIT FAIL' $(ECO2_UNIT_DIR)/bad.log && ! grep -qx 'UNIT PASS' $(ECO2_UNIT_DIR)/bad.log
+	@echo "eco2-unit: the copy that counts two edges late fails, as it must: $$(grep -m1 'UNIT FAIL' $(ECO2_UNIT_DIR)/bad.log)"
