@@ -8,7 +8,12 @@ limits by net class and the lower placement densities, and added Q1 to Q5.
 The error capture of release 1.1 was reviewed in the same way, with the
 requirements and the changed plan, and added E1 to E7. The capture's
 address queue, which replaced a second read port after those rows, was
-reviewed again and gave no failing case. Each row gives the
+reviewed again and gave no failing case. The counters' change of release
+1.2 was reviewed with only the requirements, the changed section of the
+interface specification (Error capture) and the counters' pipeline in the
+RTL, by working clears at each edge around a take, a counter's own clear, the
+eighth word, two words in a row, saturation, the counters' gated clock and a
+reset of one domain through that pipeline, and added C1 to C10. Each row gives the
 failing case, its severity, the fix that the specification now carries and
 the test or run that covers it. The test names
 are the bench runs (``+test=NAME``) and the project's scripts.
@@ -291,4 +296,103 @@ are the bench runs (``+test=NAME``) and the project's scripts.
      - The specification states that a clear made by the core stays made.
      - ``test=reset_traffic`` resets the APB side alone in mid-traffic with a
        capture held and reads it back. ``rst_apb_n`` during the clear's own
-       transfer is not tested.
+       transfer was not tested in release 1.1; release 1.2 tests it (C6).
+   * - C1
+     - ``CTRL.CLEAR`` one edge after an uncorrectable word's take (release
+       1.1): the counters took the word two edges after its take, so
+       ``CNT_UNCORR`` read 1 while the capture had dropped the word and
+       ``VALID`` read 0.
+     - high
+     - The counters take each error word one edge after its take, so a clear
+       at any edge drops or keeps a word in the counters and the capture
+       alike. A clear at the take's edge or before keeps it, one or two edges
+       later drops it.
+     - ``test=fault`` (``CTRL.CLEAR`` and ``ERR_INFO`` writes with the take
+       placed from three edges before to three after the clear's edge, for
+       corrected and uncorrectable words 0 and 7: kept at -2, -1 and 0,
+       dropped at +1 and +2, every edge hit); ``make eco2-unit``, exact
+       edges, and its copy that counts two edges late fails.
+   * - C2
+     - An eighth word whose own data was good, after an uncorrectable word of
+       its read and a clear between them, was counted by the read's worst
+       status, so ``CNT_UNCORR`` read 1 with ``VALID`` at 0.
+     - high
+     - ``CNT_CORR`` and ``CNT_UNCORR`` count each word by its own status, as
+       the capture takes it. ``IRQ_STATUS`` keeps the status at the port.
+     - ``test=fault``: every clear between word 0 and the eighth word leaves
+       the eighth uncounted and uncaptured, and ``IRQ_STATUS`` still reads
+       the flag that the eighth word alone set.
+   * - C3
+     - The counters' clock gate has a registered enable, so a counter that
+       changes one edge after the take needs the request in the take's own
+       cycle. The interrupt events came a cycle later, and the counter would
+       miss the word whenever the gate was otherwise closed.
+     - high
+     - The register block also asks for the gate while the head word has an
+       error of its own (``ecc_count_wake``).
+     - ``make eco2-unit`` gates the counters' clock from the request alone;
+       a copy of the bench's RTL without the term fails ``test=fault``,
+       ``test=reset`` and ``test=reset_transfer`` (run by hand, not kept).
+   * - C4
+     - The two-access read of ``ERR_ADDR`` and ``ERR_INFO`` promised success
+       at the second try, but ``ERR_INFO`` can change three times between
+       clears: the capture, the first ``OVERFLOW`` and one replacement.
+     - low
+     - The specification bounds the tries at four.
+     - Text only. The torn-read sequence of ``test=fault`` tears one try, and
+       no test places all three changes between the reads of three tries.
+   * - C5
+     - Software that reads ``ERR_INFO`` before a counter can see a word in
+       the counter that its capture read missed.
+     - low
+     - The specification says to read the counters first.
+     - The bench's agreement check after each clear reads the counters, then
+       ``ERR_INFO``.
+   * - C6
+     - ``rst_apb_n`` during the APB transfer of ``CTRL.CLEAR`` (review row
+       E7): whether the counters and the capture could be cleared apart, and
+       what software knows afterwards.
+     - medium
+     - Both are cleared at one edge by one decode, and the handshake of the
+       core end is reset at once with the APB domain, so a clear not made
+       when the reset falls is never made. The specification says so, and
+       that software writes the clear again after the reset.
+     - ``test=reset_transfer``: ``rst_apb_n`` at every 5 ns of a clear's
+       transfer with counters and capture non-zero; 14 cut transfers found
+       the clear made and 14 not, none in part.
+   * - C7
+     - A fourth status code would be captured as corrected and counted by
+       neither counter.
+     - low
+     - None needed. The corrector gives only OK, corrected and uncorrectable,
+       and a word's own status is the worst of its beats' or uncorrectable
+       after a lane overflow (``dmc_secded_correct``, ``dmc_read_return``).
+     - Read in the RTL; no test.
+   * - C8
+     - The counters' event bits now come from ``host_rd_ready`` through the
+       take, not from a register, on a path from the read return to the
+       register block.
+     - medium
+     - The plan derives the path (Change of release 1.2).
+     - Sign-off's slack in both modes at every corner; the changed paths
+       read 2.4 ns of setup slack at the slow corner
+       (``runs/eco_release_1_2.rst``).
+   * - C9
+     - Which core edge a clear lands on can't be set from the ports, so the
+       bench can't place a take exactly against it.
+     - low
+     - The bench measures the clear's edge with a sweep of an uncorrectable
+       read (17 core edges after the aligned APB edge at every offset) and
+       places the takes from it.
+     - ``test=fault``. A clear that dropped the word taken at its own edge
+       would shift that measurement by one and pass there, so ``make
+       eco2-unit`` checks the exact edges.
+   * - C10
+     - A counter's own clear (a write to ``CNT_CORR`` or ``CNT_UNCORR``)
+       against an increment at the same edge, and saturation at 0xFFFF.
+     - low
+     - Both agree with the specification: the clear wins, and a saturated
+       counter cleared after a take reads 0 or 1 as for any other value.
+     - ``make eco2-unit`` writes each counter at every edge around a take.
+       Saturation is not tested.
+

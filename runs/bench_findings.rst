@@ -409,3 +409,30 @@ Sign-off's mutants on the patched copy caught 29 of 30 and 17 of 20, with
 the same four survivors as release 1.0, since the draw follows each
 expression's text. The two mutants drawn in the capture (``!clear`` inverted
 in ``OVERFLOW``, ``host_rd_ready`` inverted in the take) were caught.
+
+Counters of release 1.2
+-----------------------
+
+The reference model counts each error word by its own status one edge after
+its take and replays a clear at the core edge that the bench measures, so
+``CNT_CORR``, ``CNT_UNCORR``, ``ERR_INFO`` and ``ERR_ADDR`` are checked
+exactly wherever the bench reads them. Where the model can't tell the own
+status of an eighth word (a stored-cell upset that it does not follow), it
+marks that counter unknown and leaves it unchecked until the next clear, as
+it already did for the capture. The clear sweep of ``test=fault`` hit each
+of the five edges from two before to two after the take once for each of its
+eight cases, and printed ``-2:1/1 -1:1/1 0:1/1 1:0/1 2:0/1`` for each. The
+new bench fails on the RTL of release 1.1 and on a copy whose counters take
+a word two edges late. No case failed on the RTL of 1.2.
+
+Sign-off's mutants on the copy with both patches caught 29 of 30 and 17 of
+20, with the same four survivors as before. None of the 50 was drawn in the
+changed logic, so the scores say nothing of it. Four faults of it were made
+by hand and run on the bench, and each failed: the take term of the count
+stuck at 1 (``test=fault``, ``test=reset_transfer``), the gate request of an
+error word at the port removed (``test=fault``, ``test=reset``,
+``test=reset_transfer``), the interrupt events dropped from the gate
+request (``test=fault``), and the count two edges late (``test=fault``). The
+gate request stuck at 1 costs only power, and no test of function can catch
+it. The hand-made copies are not kept, except the last one, which ``make
+eco2-unit`` runs on the unit bench (``UNIT FAIL 22 errors``).
