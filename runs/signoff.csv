@@ -35,3 +35,21 @@ dmc_eco1,setup_slack_ns,0.956924
 dmc_eco1,synth_cells,31458
 dmc_eco1,timed_endpoints,33608
 dmc_eco1,wire_length_um,3.00738e+06
+dmc_eco2,bench_idle_end_ns,229356
+dmc_eco2,bench_idle_start_ns,209613
+dmc_eco2,bench_load_end_ns,263106
+dmc_eco2,bench_load_start_ns,231856
+dmc_eco2,bench_request_cycles,8
+dmc_eco2,cell_area_um2,428576
+dmc_eco2,core_area_um2,3.30989e+06
+dmc_eco2,die_area_um2,3.38685e+06
+dmc_eco2,excepted_endpoints,7744
+dmc_eco2,exceptions,32
+dmc_eco2,hold_slack_ns,0.084193
+dmc_eco2,max_delays_ns,68.5
+dmc_eco2,period_ns,12.5
+dmc_eco2,power_mw,52.1289
+dmc_eco2,setup_slack_ns,0.954951
+dmc_eco2,synth_cells,31174
+dmc_eco2,timed_endpoints,33608
+dmc_eco2,wire_length_um,3.00993e+06
