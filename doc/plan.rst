@@ -541,7 +541,7 @@ the take:
 The routed layout of 1.1 already carries every term that these need. The
 capture's error word (``take & (s0 | s1)``) is buffered west to x = 477 um, the
 status bits leave their flops at x = 909 and 946 um, and the old input of
-``cg_en_q`` is driven 60 um from it. With the error word ``e``, the fix is ten
+``cg_en_q`` is driven from beside it. With the error word ``e``, the fix is ten
 gates, none of them a flip-flop:
 
 .. list-table::
@@ -562,7 +562,7 @@ gates, none of them a flip-flop:
    * - ``corr_n``, ``uncorr_n``
      - ``!(e & !s1)``, ``!(e & uncorr)``
      - two ``nand2_1``
-     - ``west_7``, 40 um from the error word's buffer
+     - ``west_7``, about 70 um from the error word's buffer
    * - ``corr_take``, ``uncorr_take``
      - their inverses, to the two event bits
      - two ``inv_2``
@@ -596,8 +596,9 @@ cell of size 2 or more. At the slow corner the event bits' input was 9.3 ns
 early in 1.1, when it came from a register. It now comes from
 ``host_rd_ready`` through the error word, which arrives at 11.5 ns with the
 port's 6.5 ns budget, and a NAND2 and an inverter over 270 um add about
-0.6 ns, so about 2 ns of slack was expected. The wake gains about 1 ns over
-its 4.4 ns of slack. Hold gains delay on every changed path.
+0.6 ns, so about 2 ns of slack was expected. The wake was expected to lose
+about 1 ns of its 4.4 ns of slack to the two gates and the wire from
+``west_7``. Every changed path gains delay, so hold can only improve.
 
 The stage (``flow/eco/eco_metal.tcl``) reads the routed database of 1.1,
 cuts each used spare input from its tie net and joins it to its net, moves

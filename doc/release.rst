@@ -3,10 +3,295 @@ Releases
 
 Duffeyra-DMC is the address-protected DDR2 command and data path in sky130hd
 at 80 MHz, one flat block of 2248.895 by 1506.005 um with six SRAM macros,
-five clock domains and nine scan chains. Release 1.1 is current. Release 1.0
-stays buildable: ``make signoff`` rebuilds it from the frozen RTL and scripts,
-signs it off with ``signoff/dmc.toml``, and then makes and signs off release
-1.1 on its routed database.
+five clock domains and nine scan chains. Release 1.2 is current. Releases
+1.0 and 1.1 stay buildable: ``make signoff`` rebuilds 1.0 from the frozen RTL
+and scripts, makes 1.1 on its routed database and 1.2 on the routed database
+of 1.1, and signs off all three, each with its own configuration.
+
+Release 1.2
+-----------
+
+Release 1.2 is the routed layout of commit ``588f062``: release 1.1 with ten
+of its spare gates joined by metal alone, so that ``CNT_CORR`` and
+``CNT_UNCORR`` take every error word as the error capture does. It is signed
+off with nothing open. No cell was added, removed, moved or resized, and
+sign-off's ``frozen`` check found the base layers, the outline, ports, pins,
+pin order, clock tree, met5 and via4 of 1.1 kept.
+
+The defect and what changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 counted a word two edges after its take and by its status at the
+port, while the capture took it at its take and by its own status. The
+failing case, as safety software would meet it: software writes
+``CTRL.CLEAR``, and an uncorrectable word is taken one edge before the
+clear's edge. The capture drops the word with the clear, but the counter
+takes it one edge later, so afterwards ``CNT_UNCORR`` reads 1 and
+``ERR_INFO.VALID`` reads 0. An uncorrectable read has been counted whose
+address can never be found. The eighth word of a read gave the same result
+after a clear between an earlier error word and the eighth, since the
+counters took the eighth word by its read's worst status.
+
+In release 1.2 the counters take each error word one edge after its take, by
+its own status, so a clear at any edge drops a word from the counters and the
+capture together or keeps it in both (interface specification, Error
+capture). ``IRQ_STATUS``, the interrupts, a write to ``ERR_INFO``, the ports,
+the read return and the row-hit throughput are unchanged. The review of the
+change (design review, C1 to C10) also corrected the specification's bound
+on the tries of the two-access read (four, not two) and said what a
+``rst_apb_n`` during a clear leaves.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The change of the RTL, the reference model, the testbench, a unit bench and
+the specification is ``eco/release_1_2.patch``, which ``make`` applies after
+``eco/release_1_1.patch`` to a copy under ``build/eco2/src``. The copy is
+synthesized on its own for sign-off's equivalence check. Three register
+inputs change, and the layout of 1.1 already carried every term that they
+need, so ``scripts/eco_metal.py`` builds the fix from ten spare gates of the
+groups ``host_0``, ``west_7`` and ``west_4`` and ``flow/eco/eco_metal.tcl``
+joins them on the routed database of 1.1 and routes the 21 nets whose pins
+changed (implementation plan, Change of release 1.2). No spare flip-flop is
+used, so every flip-flop of the logic stays on the scan chains.
+``runs/eco_release_1_2.rst`` records the change.
+
+The release was built from an empty build folder in a clean clone of commit
+``588f062``, placed where sign-off compares the project's copy of the
+specification's limits:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_ARGS=--record
+   signoff run signoff/dmc_eco2.toml -j 8 --release --out build/signoff/release_1_2
+
+``make signoff`` rebuilt release 1.0 and signed it off (SIGNOFF PASS, 30
+checks passed), made release 1.1 and signed it off (SIGNOFF PASS, 31 checks
+passed), made release 1.2 on the layout of 1.1, wrote and checked its views
+and signed it off with ``signoff/dmc_eco2.toml`` (SIGNOFF PASS, 31 checks
+passed, ``frozen`` passing), and ran every own check on the three layouts.
+The figures of 1.0 and 1.1 came out as recorded. All of it took 110 minutes
+at 8 threads and exited 0. The figures of release 1.2 were recorded in
+``runs/signoff.csv`` (commit ``6dae2b5``), and the release run of that commit
+on the same build judged it with the release bars, the lock compared and the
+project's eight faults planted in the layout of 1.2. It took 39 minutes, and
+its check lines were:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  lock         1 of 1 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  crossings    12 of 12 items passed, 126 s
+   PASS  antenna      1 of 1 items passed, 155 s
+   PASS  placement    4 of 4 items passed, 311 s
+   PASS  equiv        6 of 6 items passed, 327 s
+   PASS  frozen       8 of 8 items passed, 329 s
+   PASS  grid         7 of 7 items passed, 344 s
+   PASS  parasitics   3 of 3 items passed, 662 s
+   PASS  electrical   19 of 19 items passed, 663 s
+   PASS  slack        45 of 45 items passed, 664 s
+   PASS  corners      12 of 12 items passed, 664 s
+   PASS  macros       7 of 7 items passed, 682 s
+   PASS  bench        20 of 20 items passed, 683 s
+   PASS  coverage     3 of 3 items passed, 813 s
+   PASS  power        8 of 8 items passed, 874 s
+   PASS  clocks       22 of 22 items passed, 1006 s
+   PASS  exceptions   3 of 3 items passed, 1007 s
+   PASS  constrained  19 of 19 items passed, 1007 s
+   PASS  sdc          25 of 25 items passed, 1007 s
+   PASS  routing      6 of 6 items passed, 1129 s
+   PASS  rtl          7 of 7 items passed, 1176 s
+   PASS  ir           2 of 2 items passed, 1189 s
+   PASS  gatesim      24 of 24 items passed, 1197 s
+   PASS  lvs          10 of 10 items passed, 1226 s
+   PASS  mutants      2 of 2 items passed, 1319 s
+   PASS  drc          3 of 3 items passed, 2022 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 317 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_eco2: 33 passed; not applicable: levels
+
+The frozen layout
+~~~~~~~~~~~~~~~~~
+
+``[frozen]`` in ``signoff/dmc_eco2.toml`` starts from the routed DEF of
+release 1.1 and keeps the ports, the pin shapes, the pin order, the outline,
+the base layers (the same cells in the same places, fill included), the
+clock tree and the met5 straps with their via4. It has no ``except`` list.
+
+.. list-table:: The change against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - 0 each; ten spare gates joined, no spare flip-flop
+   * - Nets routed again
+     - at most 100
+     - 64 (21 whose pins changed, 43 neighbours)
+   * - Base layers, met5 and via4
+     - unchanged
+     - unchanged
+   * - Ports, pins, pin order, outline, clock tree
+     - unchanged
+     - unchanged
+
+.. list-table:: Slack before and after the change, sign-off, 5% OCV
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - Setup, functional, ss_100C_1v60
+     - +0.957 ns
+     - +0.955 ns
+   * - Setup, shift, ss_100C_1v60
+     - +18.278 ns
+     - +18.278 ns
+   * - Hold, functional, ff_n40C_1v95
+     - +0.083 ns
+     - +0.084 ns
+   * - Hold, shift, ff_n40C_1v95
+     - +0.107 ns
+     - +0.107 ns
+
+The worst setup path is 1.1's, from ``host_rd_ready`` into the host output
+register. The changed register inputs keep at least 2.40 ns of setup slack
+at the slow corner and 0.40 ns of hold slack at the fast one
+(``runs/eco_release_1_2.rst``).
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures are from ``make signoff`` of ``588f062`` and the release
+run of release 1.2, the own checks' from ``make signoff`` in the same clone.
+The column of 1.1 repeats its release figures.
+
+.. list-table:: Targets against release 1.2
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Release 1.1
+   * - Setup slack, both modes
+     - 0 ns at ss_100C_1v60
+     - +0.955 ns (functional), +18.278 ns (shift)
+     - +0.957 ns, +18.278 ns
+   * - Hold slack, both modes
+     - 0 ns at every corner
+     - +0.084 ns (functional, ff), +0.107 ns (shift, ff)
+     - +0.083 ns, +0.107 ns
+   * - ``core_clk`` insertion delay
+     - 3.5 ns
+     - 3.006 ns (ss, own script)
+     - 3.005 ns
+   * - ``core_clk`` skew
+     - 0.6 ns
+     - 0.313 ns (ss, own script), sign-off's clock skew 0.285 ns
+     - 0.312 ns, 0.284 ns
+   * - Clock pin slew, typical corner
+     - 150 ps (sign-off)
+     - 114 ps
+     - 114 ps
+   * - Lane clock insertion delay and skew
+     - 3.0 ns and 0.5 ns
+     - 1.314 ns and 0.017 ns (``lane_clk1``, ss)
+     - 1.314 ns and 0.017 ns
+   * - Gray pointer buses, delay and bit-to-bit skew
+     - 6.0 ns and 1.0 ns
+     - 1.404 ns and 0.185 ns (ss)
+     - 1.404 ns and 0.185 ns
+   * - SRAM input slew
+     - 0.5 ns (slew plan)
+     - 0.326 ns (ss), 0.134 ns (ff)
+     - 0.326 ns, 0.134 ns
+   * - Idle standard-cell power
+     - 15% of full load
+     - 12.68% (4.286 of 33.816 mW, tt)
+     - 12.67%
+   * - Static IR drop, each SRAM at 4 mW
+     - 3% per rail
+     - 0.165% (``VDD``, 2.98 mV)
+     - 0.165%
+   * - Read return
+     - 12 core cycles
+     - 9.22 cycles worst over 711 reads
+     - 9.22 cycles
+   * - Row-hit throughput
+     - 8 cycles a request
+     - 8.00 cycles
+     - 8.00 cycles
+   * - Placed cells
+     - about 37,000 (ceiling 74,000)
+     - 39,112 (31,174 synthesized from the copy with both patches), 48.5%
+       of the core
+     - 39,112, 48.5%
+   * - Outline
+     - fixed at RTL freeze
+     - 2248.895 by 1506.005 um, unchanged
+     - same
+   * - Scan
+     - every flip-flop of the logic on nine chains
+     - the chains of 1.1, flushed by the shift simulation; the 48 spare
+       flip-flops are on no chain and none is in use
+     - same
+   * - DRC and LVS
+     - clean
+     - DRC 3 of 3 items, 0 violations, LVS 10 of 10
+     - clean
+   * - Coverage and mutants, patched RTL
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 99.6% and 99.4%, 96.7% and 85%
+     - 99.6% and 99.4%, 96.7% and 85%
+
+What is handed over
+~~~~~~~~~~~~~~~~~~~
+
+The LEF abstract, the timing models and the SDCs of release 1.2 are
+committed under ``views/release_1_2/``, and ``[[rebuilt]]`` in
+``signoff/dmc_eco2.toml`` compares them with the views that ``make
+eco2-handoff`` writes into ``build/eco2/views/``. The LEF of 1.2 equals 1.1's
+below its title line, so an SoC that placed 1.1 keeps its placement, pins
+and antenna figures. The timing models differ from 1.1's in the last digits
+of some table values. ``make eco2-handoff`` also collects the GDS, the
+netlist and each corner's parasitics.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off has nothing open: ``signoff/pending`` is empty. The items of 1.1
+stay listed, with these of the change:
+
+* The same four mutants survive on the bench of 1.2, and none of the 50
+  drawn lies in the changed logic. Four hand-made faults of it each failed
+  the bench (``runs/bench_findings.rst``), and the unit bench fails on a copy
+  that counts two edges late.
+* The reference model leaves a counter unchecked until the next clear after
+  an eighth word whose own status it cannot tell.
+* Saturation at 0xFFFF around a clear, and a torn read with all three
+  changes of ``ERR_INFO`` between the reads of three tries, are not tested
+  (design review, C4 and C10).
+* The flow's own timing, with both corners in one session, reads -0.062 ns of
+  hold at the fast corner before and after the change; sign-off, one corner
+  at a time, reads +0.084 ns.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of releases 1.0 and 1.1 apply. The routed netlist of 1.2 is
+proven by sign-off's equiv and rtl checks; the project's own equivalence
+proof in CI runs on the netlist of release 1.0. The change's comparison of
+functions draws random vectors and only suggests which register inputs
+changed; sign-off's equivalence check of the routed netlist against the
+patched synthesis decides it.
+
 
 Release 1.1
 -----------
@@ -294,8 +579,8 @@ stay listed, with these of the change:
   spares and the capture on top of 1.0's 38,042.
 * Chain 1 holds 1,345 flops against 1,257 to 1,272 in the other core chains,
   since most new flops lie beside its flops in the host band.
-* ``rst_apb_n`` during the APB transfer of a clear is not tested (design
-  review E7).
+* ``rst_apb_n`` during the APB transfer of a clear is not tested on 1.1
+  (design review E7). The bench of 1.2 tests it (C6).
 
 Known limits
 ~~~~~~~~~~~~

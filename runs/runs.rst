@@ -344,6 +344,15 @@ Hold is at the fast corner.
      - incremental, 138 and 47 before its own passes
      - 0
      - 39,112 / 48.5%
+   * - 53_release_1_2
+     - release 1.2, the metal-only change on the routed layout of release 1.1
+       (``eco_release_1_2.rst``), commit 588f062
+     - GDS, views, own checks
+     - +1.627 / 0
+     - +0.044 / -0.062 (the flow's two-corner reading; sign-off +0.084)
+     - incremental on 21 nets, none reported; one antenna jumper
+     - 0
+     - 39,112 / 48.5%
 
 Placement-only trials (runs 03 to 11, 13, 14, 16 to 21 and 25 to 27, and
 seeds of 22, 24 and 29) are not listed; their logs showed no change worth a
@@ -362,3 +371,6 @@ Records
 * ``signoff.rst``: the check lines of the sign-off runs.
 * ``eco_release_1_1.rst``: the change of release 1.1 on the layout of 1.0,
   its trials and what failed on the way.
+* ``eco_release_1_2.rst``: the metal-only change of release 1.2 on the
+  layout of 1.1, the spares used, the slack before and after, and what
+  failed on the way.

@@ -254,6 +254,97 @@ built again from the start. The LEF, Liberty, SDC, netlist and SPEF of the two
 builds are equal byte for byte, and the GDS differs only inside the time
 stamps of its 419 library and structure records.
 
+Release 1.2
+-----------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of commit
+``588f062``, placed where the lock is compared, took 110 minutes. It rebuilt
+releases 1.0 and 1.1 and signed them off (SIGNOFF PASS, 30 and 31 checks
+passed, their recorded figures unchanged), made release 1.2 on the layout of
+1.1 and signed it off with ``signoff/dmc_eco2.toml``, and ran the own checks
+on all three layouts, each beside the sign-off of the release before it.
+Every own check passed on all three. The sign-off of 1.2 printed:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 3 s
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  design       14 of 14 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  antenna      1 of 1 items passed, 276 s
+   PASS  frozen       8 of 8 items passed, 393 s
+   PASS  grid         7 of 7 items passed, 626 s
+   PASS  crossings    12 of 12 items passed, 647 s
+   PASS  placement    4 of 4 items passed, 677 s
+   PASS  rtl          7 of 7 items passed, 735 s
+   PASS  equiv        6 of 6 items passed, 751 s
+   PASS  bench        20 of 20 items passed, 752 s
+   PASS  parasitics   3 of 3 items passed, 763 s
+   PASS  electrical   19 of 19 items passed, 763 s
+   PASS  slack        45 of 45 items passed, 764 s
+   PASS  corners      12 of 12 items passed, 765 s
+   PASS  macros       7 of 7 items passed, 925 s
+   PASS  coverage     3 of 3 items passed, 930 s
+   PASS  power        8 of 8 items passed, 1140 s
+   PASS  routing      6 of 6 items passed, 1147 s
+   PASS  gatesim      24 of 24 items passed, 1174 s
+   PASS  ir           2 of 2 items passed, 1256 s
+   PASS  clocks       22 of 22 items passed, 1265 s
+   PASS  constrained  19 of 19 items passed, 1266 s
+   PASS  exceptions   3 of 3 items passed, 1266 s
+   PASS  sdc          25 of 25 items passed, 1266 s
+   PASS  mutants      2 of 2 items passed, 1353 s
+   PASS  lvs          10 of 10 items passed, 1538 s
+   PASS  drc          3 of 3 items passed, 2041 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       8 faults are planted only at a release; no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmc_eco2: 31 passed; not applicable: levels, faults, record
+
+The release run that followed (``signoff run signoff/dmc_eco2.toml -j 8
+--release``, commit ``6dae2b5``, which adds the recorded figures, on the same
+build) took 39 minutes and printed:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  lock         1 of 1 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  crossings    12 of 12 items passed, 126 s
+   PASS  antenna      1 of 1 items passed, 155 s
+   PASS  placement    4 of 4 items passed, 311 s
+   PASS  equiv        6 of 6 items passed, 327 s
+   PASS  frozen       8 of 8 items passed, 329 s
+   PASS  grid         7 of 7 items passed, 344 s
+   PASS  parasitics   3 of 3 items passed, 662 s
+   PASS  electrical   19 of 19 items passed, 663 s
+   PASS  slack        45 of 45 items passed, 664 s
+   PASS  corners      12 of 12 items passed, 664 s
+   PASS  macros       7 of 7 items passed, 682 s
+   PASS  bench        20 of 20 items passed, 683 s
+   PASS  coverage     3 of 3 items passed, 813 s
+   PASS  power        8 of 8 items passed, 874 s
+   PASS  clocks       22 of 22 items passed, 1006 s
+   PASS  exceptions   3 of 3 items passed, 1007 s
+   PASS  constrained  19 of 19 items passed, 1007 s
+   PASS  sdc          25 of 25 items passed, 1007 s
+   PASS  routing      6 of 6 items passed, 1129 s
+   PASS  rtl          7 of 7 items passed, 1176 s
+   PASS  ir           2 of 2 items passed, 1189 s
+   PASS  gatesim      24 of 24 items passed, 1197 s
+   PASS  lvs          10 of 10 items passed, 1226 s
+   PASS  mutants      2 of 2 items passed, 1319 s
+   PASS  drc          3 of 3 items passed, 2022 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 317 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc_eco2: 33 passed; not applicable: levels
+
 Release 1.1
 -----------
 
