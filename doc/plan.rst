@@ -598,7 +598,9 @@ early in 1.1, when it came from a register. It now comes from
 port's 6.5 ns budget, and a NAND2 and an inverter over 270 um add about
 0.6 ns, so about 2 ns of slack was expected. The wake was expected to lose
 about 1 ns of its 4.4 ns of slack to the two gates and the wire from
-``west_7``. Every changed path gains delay, so hold can only improve.
+``west_7``. The new hold paths run through two gates and at least 260 um of
+wire, so hold was expected to keep the margin of 1.1's paths, which read 0.27
+to 0.51 ns at the fast corner.
 
 The stage (``flow/eco/eco_metal.tcl``) reads the routed database of 1.1,
 cuts each used spare input from its tie net and joins it to its net, moves
