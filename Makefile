@@ -193,3 +193,4 @@ eco2-builds: eco2-route eco2-handoff $(ECO2_SYNTH) $(ECO2_DESIGN)
 # Release 1.1, on the layout of this one
 include mk/eco.mk
 include mk/eco2.mk
+include mk/g400.mk

@@ -166,6 +166,18 @@ set write_rows [expr {int(ceil($write_area / ($block_width * $::env(PLACE_DENSIT
 set channel_logic 45.0
 set inner_min [expr {2 * $column_gap + $write_rows * $row_height + $channel_logic}]
 set row_pitch [snap_up [expr {$macro_height + $inner_min}] $top_edge_grid]
+
+# Hold the channel of an earlier layout when asked to, since one more row
+# moves both SRAM rows and the supply straps over them.
+if {[info exists ::env(FLOORPLAN_INNER_CHANNEL)]} {
+  set derived_channel [expr {$row_pitch - $macro_height}]
+  set row_pitch [snap_near [expr {$macro_height + $::env(FLOORPLAN_INNER_CHANNEL)}] $top_edge_grid]
+  puts "Inner channel held at [format %.2f [expr {$row_pitch - $macro_height}]] um,\
+    the write registers ask for [format %.2f $derived_channel] um"
+  if {$derived_channel > $row_pitch - $macro_height + 0.001} {
+    utl::warn FLW 908 "The write registers ask for a wider inner channel than the held one."
+  }
+}
 set inner_channel [expr {$row_pitch - $macro_height}]
 set block_height [expr {$row_pitch + $macro_height}]
 puts "SRAM write registers: [llength $write_registers] cells, [format %.0f $write_area] um2,\

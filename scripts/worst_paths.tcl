@@ -7,7 +7,8 @@ foreach variable {WORST_LEFS WORST_LAYOUT WORST_CORNER WORST_MODE WORST_LIBS WOR
     exit 2
   }
 }
-foreach file [concat $::env(WORST_LEFS) $::env(WORST_LAYOUT) $::env(WORST_LIBS) $::env(WORST_SDC) $::env(WORST_SPEF)] {
+foreach file [concat $::env(WORST_LEFS) $::env(WORST_LAYOUT) $::env(WORST_LIBS) $::env(WORST_SDC) \
+    [lsearch -all -inline -not -exact $::env(WORST_SPEF) placement]] {
   if {![file readable $file]} {
     puts "FAIL cannot read $file"
     exit 2
@@ -58,19 +59,31 @@ proc open_outputs {} {
 
 
 # Annotate the sign-off parasitics and check that they cover the design
-read_spef $::env(WORST_SPEF)
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  puts "FAIL cannot read the parasitic annotation: $annotation"
-  exit 1
-}
+# A layout before routing has no SPEF: WORST_SPEF=placement estimates the
+# wires from placement with the platform's layer values in WORST_RC.
 set net_count [llength [$block getNets]]
-set unannotated [expr {max(0, $unannotated - [open_outputs])}]
-if {$unannotated > 0.01 * $net_count} {
-  puts "FAIL $unannotated of $net_count nets have no parasitics"
-  exit 1
+if {$::env(WORST_SPEF) eq "placement"} {
+  if {![info exists ::env(WORST_RC)] || ![file readable $::env(WORST_RC)]} {
+    puts "FAIL WORST_RC names no readable script of layer values"
+    exit 2
+  }
+  source $::env(WORST_RC)
+  estimate_parasitics -placement
+  set unannotated 0
+} else {
+  read_spef $::env(WORST_SPEF)
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "FAIL cannot read the parasitic annotation: $annotation"
+    exit 1
+  }
+  set unannotated [expr {max(0, $unannotated - [open_outputs])}]
+  if {$unannotated > 0.01 * $net_count} {
+    puts "FAIL $unannotated of $net_count nets have no parasitics"
+    exit 1
+  }
 }
 
 # Read the mode's constraints with propagated clocks
@@ -226,6 +239,35 @@ if {$mode eq "func"} {
     -from [registers clock *] -to [concat [registers async * core_clk] [registers async * apb_clk]]
   report_class "Lane clears from the core" setup \
     -from [registers clock * core_clk] -to [registers async * lane_clk*]
+}
+
+# Worst slack of each host, PHY and lane port bus, when asked for
+if {[info exists ::env(WORST_PORT_BUSES)] && $::env(WORST_PORT_BUSES)} {
+  set buses {}
+  foreach port [get_ports -quiet -regexp {(host|phy|lane[0-9]+)_.*}] {
+    regsub {\[[0-9]+\]$} [get_full_name $port] {} bus
+    dict lappend buses $bus $port
+  }
+  puts ""
+  puts "=== Port buses ($mode, $corner, path_delay $path_delay)"
+  foreach bus [lsort [dict keys $buses]] {
+    set ports [dict get $buses $bus]
+    set direction [get_property [lindex $ports 0] direction]
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set ends [find_timing_paths $side $ports -path_delay $path_delay -group_path_count 1]
+    if {![llength $ends]} {
+      puts [format "port bus %-22s %-6s %9s" $bus $direction "untimed"]
+      continue
+    }
+    set end [lindex $ends 0]
+    foreach other $ends {
+      if {[get_property $other slack] < [get_property $end slack]} {
+        set end $other
+      }
+    }
+    puts [format "port bus %-22s %-6s %9.3f  %s -> %s" $bus $direction [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
 }
 
 # Summarize
