@@ -580,13 +580,15 @@ The groups are chosen by ``scripts/eco_metal.py``, which starts each gate in
 the group nearest the middle of its pins and then moves gates between groups
 while the half perimeter of the nets shrinks, counting a net driven by a
 ``_1`` spare twice so that the ``inv_2`` drive the long wires. The script
-finds the layout's nets by their function on random vectors, proves the ten
-gates equal to the patched netlist at the three register inputs on 20 rounds
-of 16,384 vectors, and fails if any other input changed. Four of the rounds
-hold every register and port at 0 but the status flops, ``host_rd_valid`` and
-``host_rd_ready``, since random values almost always set the wide OR of the
-scheduler's wake. Sign-off's equivalence check decides what the vectors only
-suggest.
+finds the layout's nets by their function on random vectors. It then
+simulates the ten gates against the patched netlist at the three register
+inputs on 20 rounds of 16,384 vectors and fails on any mismatch, or if any
+other input changed. Four of the rounds hold every register and port at 0 but
+the status flops, ``host_rd_valid`` and ``host_rd_ready``, since random values
+almost always set the wide OR of the scheduler's wake. Vectors only check the
+fix. The proof is sign-off's ``equiv`` check, which compared the routed
+netlist of 1.2 with the synthesized netlist of the patched copy and passed
+(6 of 6 items in the release run of commit ``6dae2b5``).
 
 The new wires are about 1,800 um long, most of them ``own_error`` (670 um from
 ``west_7`` to ``west_4``), ``not_s1`` (460 um) and the two event bits (260 um

@@ -44,8 +44,8 @@ $(ECO2_SYNTH): $(ECO2_DESIGN) $(TOOLS_DIR)/synth.tcl $(SYNTH_SDC) $(SRAM_LIB) $(
 	$(MAKE) synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_FILES)"
 endif
 
-# The joins of the spare cells, found on the routed layout of 1.1 and proved
-# against the patched copy's netlist by random vectors
+# The joins of the spare cells, found on the routed layout of 1.1 and checked
+# against the patched copy's netlist on random vectors
 eco2-metal: $(ECO2_DIR)/metal.tcl
 
 $(ECO2_DIR)/metal.tcl: $(ECO2_SYNTH) $(ECO_RESULTS)/6_final.def scripts/eco_metal.py scripts/eco_patch.py

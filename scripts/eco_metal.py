@@ -4,7 +4,7 @@
 Finds the endpoints whose function the patched RTL changes, builds the fix of
 the implementation plan (Change of release 1.2) from spare cells of the routed
 layout, joins the spares to the layout's nets of the functions that the fix
-needs, proves the result against the patched netlist by random vectors, and
+needs, checks the result against the patched netlist on random vectors, and
 writes the joins as a Tcl script for the routed database.
 """
 
@@ -358,7 +358,7 @@ def main():
     for name, kind, _ in GATES:
         assigned[name] = spares[(group_of[name], kind)].pop(0)
 
-    # prove the fix against the patched netlist, round by round
+    # check the fix against the patched netlist, round by round
     for index, values in enumerate(layout_values):
         mask = leaf_values[index]["mask"]
         gate_values = {}
