@@ -22,18 +22,23 @@ foreach pin [get_pins -hierarchical *u_icg/CLK] {
 }
 puts "Clock gates given a buffer of their own: $gate_buffers"
 
-# Read the constraints again with the tree in place, so that the port delays
-# count from the registers' mean clock arrival
-set ::clock_tree_built 1
-read_sdc $::env(DMC_TIMING_SDC)
-estimate_parasitics -placement
+# Repair each side at its own corner when asked to, else both at once
+if {[info exists ::env(DMC_REPAIR_BY_CORNER)] && $::env(DMC_REPAIR_BY_CORNER)} {
+  source [file join [file dirname [info script]] post_cts_corners.tcl]
+} else {
+  # Read the constraints again with the tree in place, so that the port delays
+  # count from the registers' mean clock arrival
+  set ::clock_tree_built 1
+  read_sdc $::env(DMC_TIMING_SDC)
+  estimate_parasitics -placement
 
-# Repair setup and hold at both corners
-repair_timing_helper
-detailed_placement
-check_placement -verbose
+  # Repair setup and hold at both corners
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
 
-# Report slack after the repair, which the stage's own report predates
-report_tns
-report_worst_slack -max
-report_worst_slack -min
+  # Report slack after the repair, which the stage's own report predates
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+}

@@ -48,11 +48,13 @@ endif
 
 # Trial layout through the clock tree and its timing repair
 # The floorplan script holds the inner channel of release 1.2, so that the
-# SRAM rows, the pins and the supply straps stay where 1.2 has them.
+# SRAM rows, the pins and the supply straps stay where 1.2 has them. The
+# repair after the tree reads the port references of one corner at a time,
+# as sign-off does.
 G400_VARIANT = g400
 G400_RESULTS = $(FLOW_WORK)/results/sky130hd/dmc/$(G400_VARIANT)
 G400_INNER_CHANNEL = 175.2
-G400_FLOW = FLOORPLAN_INNER_CHANNEL=$(G400_INNER_CHANNEL) $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+G400_FLOW = FLOORPLAN_INNER_CHANNEL=$(G400_INNER_CHANNEL) DMC_REPAIR_BY_CORNER=1 $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   KLAYOUT_TECH_FILE=$(FLOW_LYT) DESIGN_CONFIG=$(DMC_HOME)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(G400_VARIANT) SYNTH_NETLIST_FILES=$(DMC_HOME)/$(G400_SYNTH) SDC_FILE=$(DMC_HOME)/$(G400_SDC) \
   SRAM_LEF=$(DMC_HOME)/$(SRAM_LEF) SRAM_LIB=$(DMC_HOME)/$(SRAM_LIB) NUM_CORES=$(THREADS)

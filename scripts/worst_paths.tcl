@@ -219,6 +219,11 @@ if {$mode eq "shift"} {
   report_class "Scan outputs" both -to [get_ports -quiet scan_out*]
 }
 
+# Counter events, which the host's take reaches within one cycle
+if {$mode eq "func"} {
+  report_class "Counter events" both -to [registers D *count_event_q* core_clk]
+}
+
 # Crossings
 if {$mode eq "func"} {
   report_class "Gray pointers, lane to core" setup \
