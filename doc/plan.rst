@@ -632,3 +632,286 @@ The sign-off configuration of release 1.2 holds these as goals:
        5 tie nets of the groups used), and the neighbours that the router moves
        to make room for about 2,500 um of new wire. The first route of the
        change moved 43.
+
+Speed grade 400
+---------------
+
+The DDR2-400 grade runs the same channel at 400 MT/s. ``core_clk`` and the
+three lane clocks run at 10 ns (100 MHz, two DRAM clocks of tCK = 5 ns), while
+``apb_clk`` stays at 20 ns and ``scan_clk`` at 40 ns. Every other requirement
+holds in the same units, so the port budgets in ns take a larger share of the
+period. The grade will be release 2.0. Its sign-off limits are
+``signoff/dmc400.limits.toml``, and ``signoff/dmc400.toml`` names the RTL of
+release 1.2 with the grade's bench until the grade's own RTL exists.
+
+Constraints of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has files of its own, ``constraints/dmc400.sdc`` for the flow and
+``constraints/dmc400_func.sdc`` for functional mode, in which every bound that
+comes from the core period is written from one variable, ``core_period``. Shift
+mode has no bound from the core period, so the grade reads
+``constraints/dmc_shift.sdc`` as it is. The files of releases 1.0 to 1.2 are
+not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - 12.5 ns grade
+     - DDR2-400
+     - Derivation
+   * - Lane clock period
+     - 12.5 ns
+     - 9.8 ns
+     - the short end of the lane window, 0.98 times the core period, since
+       the PHY may run a lane anywhere in its window
+   * - ``scan_in`` and ``scan_out`` in functional mode
+     - 12.5 ns
+     - 10.0 ns
+     - one core period keeps the paths timed
+   * - Elastic-buffer words, lane to core
+     - 12.5 ns
+     - 10.0 ns
+     - one core period, inside the two core edges between a word's write and
+       its read
+   * - Lane clears from the core
+     - 12.5 ns
+     - 10.0 ns
+     - one core period, while the lane clock is stopped
+   * - Handshake and interrupt status, both ways
+     - 12.5 ns
+     - 10.0 ns
+     - the shorter period of the core and APB clocks
+   * - Held data, both ways
+     - 10.0 ns
+     - 7.5 ns
+     - one core period less the 2.5 ns kept for setup and uncertainty
+   * - Resets
+     - 10.0 ns
+     - 10.0 ns
+     - unchanged, the bound only keeps the nets short
+   * - Gray pointers
+     - 6.0 ns
+     - 6.0 ns
+     - the specification's limit for the pointer buses
+
+Synthesis, the flow and the worst-path script read the grade's files
+(``make g400-synth``, ``make g400-grt``, ``make g400-worst-paths``).
+
+Where release 1.2 stands at 10 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two readings were taken at the slow corner, by the classes of the worst-path
+record. The first times the routed layout of release 1.2, with sign-off's
+parasitics, against the grade's constraints (``make g400-record-paths``). The
+second is a trial: the RTL of 1.2 synthesized at 10 ns and placed on the
+floorplan of 1.2, with its scan chains, clock gates, OCV and uncertainty,
+through the clock tree, timing repair and global routing (``make g400-grt``),
+with wires estimated from placement. The trial holds the inner channel at the
+175.2 um of 1.2, so the SRAM rows, pins and met5 grid stay where 1.2 has them,
+and the write registers asked for exactly that channel. Its repair after the
+tree reads each corner's port references on its own, as sign-off does
+(``flow/post_cts_corners.tcl``). The run record of the trial gives the paths.
+Every hold class passes at the fast corner in both readings (at least
++0.08 ns in functional mode, +0.07 ns in shift mode). Of the setup classes not
+in the table below, the host outputs keep the least, 0.9 ns, and every other
+keeps more than 1.4 ns.
+
+.. list-table:: Setup slack at 10 ns, slow corner, functional mode
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2, routed
+     - Trial, global route
+     - Budget at 10 ns
+   * - Register to register, the pick into the command register
+     - -1.15 ns
+     - +0.04 ns
+     - 10 ns less 0.4 ns uncertainty and about 0.7 ns of setup
+   * - Host inputs, ``host_rd_ready``
+     - -1.55 ns
+     - -0.58 ns
+     - 3.5 ns after the 6.5 ns outside, less uncertainty and setup: about
+       2.4 ns of logic
+   * - Host inputs, ``host_wr_valid``
+     - -1.13 ns
+     - +0.10 ns
+     - as above
+   * - Host inputs, ``host_req_valid``
+     - -0.20 ns
+     - +0.23 ns
+     - as above
+   * - Counter events of release 1.2
+     - -0.10 ns
+     - +0.45 ns
+     - as above, since ``host_rd_ready`` starts them
+   * - Lane inputs, ``laneN_valid``
+     - -1.33 ns
+     - +0.37 ns
+     - 9.8 ns less the 4.5 ns outside, uncertainty and setup, plus the lane
+       tree's 1.1 ns: about 5.5 ns, from which hold repair takes its delay
+   * - Held data, APB to core
+     - +0.003 ns
+     - +1.33 ns
+     - 7.5 ns bound
+
+The causes, class by class:
+
+* The pick. From a registered go bit (``rd_first_go_q``, ``entry_go_q``) the
+  path runs through the per-entry request, the age-matrix pick, the payload
+  select over 24 entries and the command build, 38 cells on release 1.2. It
+  also launches on the tree of the always-open gate and captures on the
+  scheduler's gated tree, which arrives 0.48 ns earlier on 1.2 (0.40 ns in
+  the trial). The trial's repair
+  closes it at global route with 0.04 ns left, which routing is likely to
+  take.
+* ``host_rd_ready``. The ready reaches the head register's 75 select pins,
+  the skid buffer's write enables, the credit count, the error capture and
+  the counters within one cycle. The four cells that spread the ready over
+  those loads take 1.0 ns of the 2.4 ns.
+* ``host_wr_valid``. The write-data port's accept steps the arrival counter
+  in the same cycle, through its adder.
+* Lane inputs. Every lane input is timed against its lane clock at the pin
+  with a minimum delay of 0 ns, and the lane's flops see their clock 1.1 to
+  1.3 ns later, so hold repair pads the valid path with ``dlygate4sd3_1`` cells, each
+  1.2 ns at the slow corner. Release 1.2 has three in series on
+  ``lane0_valid``. The trial's repair met both sides, with 0.37 ns left.
+* Held data. The held register select reaches the error capture's address
+  registers, whose clear it decodes. Repair meets the 7.5 ns bound.
+
+Proposed changes
+~~~~~~~~~~~~~~~~
+
+Where the depth of logic or a port's fan-out is the cause, the fix is in the
+RTL. Where placement, the tree or hold repair is the cause, it is in the
+flow.
+
+* Read-data port, RTL. ``host_rd_ready`` drives only three flops: a take
+  register (``host_rd_valid & host_rd_ready``), the select of two output
+  registers used in turn, and their valid bits. The output registers are
+  loaded ahead, so a word leaves at every edge while the host is ready. The
+  skid buffer, the credit count, the error capture, the counters and the
+  slot release act on the registered take, one edge later than now. The
+  ports then carry a 2:1 select after the registers, which the outputs' 1 ns
+  of slack covers. The counters and the capture move one edge later against
+  ``CTRL.CLEAR``, so the interface specification's rule for a clear at each
+  edge around a take must be restated and its tests run again.
+* Write-data port, RTL. The valid is registered with the data, which the
+  port already registers, and the arrival counter steps from the registered
+  valid. ``host_wr_ready`` then counts the word that may arrive in the
+  current cycle, so it falls one word earlier.
+* Request port, flow first. ``host_req_valid`` met in the trial with
+  0.23 ns left, so its input register stays. If routing takes that, the same
+  registered-valid form as the write-data port applies.
+* Lane inputs, RTL. Each lane samples ``laneN_valid`` and ``laneN_data`` into
+  a register with no logic in front, and the elastic buffer is written from
+  that register one lane cycle later. Hold repair then pads a path that has
+  about 5 ns to spare.
+* The pick, RTL. A pipelined pick, described below.
+* Clock trees, flow. The always-open gate's tree and the scheduler's gated
+  tree are to arrive within 0.1 ns of each other at the pick's registers,
+  by placing the always-open gate beside the other gates at the root of the
+  core tree.
+* Hold repair, flow. The repair after the tree reads each corner's port
+  references on its own (done in the trial), and the lane input paths take
+  buffers before delay cells where setup is short.
+
+.. list-table:: Cost of the proposed RTL changes
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Cycles
+     - Power at 100 MHz, estimated
+   * - Read-data port
+     - about 75 flops and 80 two-input selects
+     - none on the port; the capture and counters one edge later
+     - 0.4 mW, the second output register clocked with the first
+   * - Write-data port
+     - 1 flop and a few gates
+     - one more cycle from a word's accept to its slot, so a write becomes
+       eligible one cycle later
+     - negligible
+   * - Lane inputs
+     - 99 flops (3 lanes of 32 data bits and valid)
+     - one lane cycle in the read return
+     - 0.55 mW while reads return, none while the lane clocks are stopped
+   * - Pipelined pick
+     - about 40 flops (the one-hot grant of 24 entries, the command kind and
+       the bank) and 100 gates of masking
+     - one cycle more from a request's entry to its first command, no change
+       in row-hit throughput
+     - 0.2 mW, on the scheduler's gated clock
+
+The power estimates take the design's average of about 5.5 uW for each
+register at full load, its logic and clock included (33 mW over 7,376
+registers at 80 MHz, scaled to 100 MHz). Together the changes add about 215
+flops and 400 cells to the 39,000 placed cells of 1.2, about 1%, and 1.2 mW
+to the 41 mW of full load at 100 MHz. The new registers sit on gated clocks
+that close while idle, so idle power keeps its share of about 13%.
+
+Read return budget at 10 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read return counts from the lane's last word to the host, so only the lane
+input register adds to it. The bench measures 9.22 cycles on release 1.2,
+against 9 in the budget above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles, worst case
+   * - Budget of release 1.2
+     - 9
+   * - Lane input register, one lane cycle of 9.8 to 10.2 ns
+     - 1
+   * - Read-data port with registered take
+     - 0
+   * - Total, against the limit of 12
+     - 10
+
+Pipelined pick
+~~~~~~~~~~~~~~
+
+The pick is split into two stages. In cycle t the first stage chooses, from
+registered state, the entry and command for cycle t+1 and registers its
+one-hot grant, the command kind and the bank. In cycle t+1 the second stage
+builds the command from that grant, with the payload select over the entries,
+and writes the command register. The order of service stays: a command from
+``CMD``, refresh, the next burst of the request in progress, then the grant.
+Whatever takes the slot ahead of the grant drops it, and the first stage
+chooses again.
+
+To keep one command in every core cycle, the first stage in cycle t leaves
+out the entry and the bank of the grant that issues in cycle t, and the go
+bits that gate it (``entry_go``, ``act_go``, ``rd_first_go``,
+``wr_first_go``) look two cycles ahead and count that command. The bank
+machines and timers still change on the command register, so ``t_rrd``,
+``t_faw``, the turnarounds and each bank's bounds are checked for the cycle in
+which the command leaves.
+
+Each rule of the interface specification (Ordering) is kept as follows:
+
+* The same block address, or two reads with the same ID. The younger entry
+  stays blocked until the older one's first burst issues, which the first
+  stage sees one cycle later than now, so the younger waits one cycle longer.
+* A request's bursts are never interleaved. The next burst of the request in
+  progress comes ahead of the grant, and no first burst is granted in the
+  two cycles after a request's last burst, one more than now, to cover the
+  oldest flag's lag.
+* A PRE needed by the oldest request or a due refresh holds younger first
+  bursts off that bank. The oldest flags are registered, so a grant chosen in
+  cycle t acts on flags of cycle t-1. A grant made before the oldest request
+  turned to a miss issues one cycle late at most, as it can now.
+* Bus direction. The rule reads the registered oldest-hit flags, as now.
+* Return slots. ``rb_slot_free`` is taken one more cycle late, which is safe
+  because first bursts are at least 8 cycles apart.
+* Refresh. A refresh that falls due in cycle t takes the slot in cycle t+1
+  ahead of the grant, so its REF bound of 32 cycles gains at most one cycle,
+  inside the margin of the timing values that the specification allows.
+
+A request accepted in cycle a can then have its first command in a+5, one
+cycle later than now. The starvation bound of 32 cycles after the ACT of an
+oldest ready request gains at most one cycle.

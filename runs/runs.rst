@@ -353,6 +353,25 @@ Hold is at the fast corner.
      - incremental on 21 nets, none reported; one antenna jumper
      - 0
      - 39,112 / 48.5%
+   * - 54_g400_both
+     - DDR2-400 trial: the RTL of 1.2 synthesized at 10 ns on the floorplan
+       of 1.2, repair after the tree over both corners at once
+       (``speed_grade_400.rst``)
+     - global route
+     - -0.381 / -12.7
+     - fast +0.15 after the tree
+     - 5 (10,707)
+     - not run
+     - 39,671 / 48.5%
+   * - 55_g400_by_corner
+     - as 54, the repair after the tree reading each corner's port
+       references on its own
+     - global route
+     - -0.468
+     - fast +0.15 after the tree
+     - 2 (10,909)
+     - not run
+     - 39,364 / 48.5%
 
 Placement-only trials (runs 03 to 11, 13, 14, 16 to 21 and 25 to 27, and
 seeds of 22, 24 and 29) are not listed; their logs showed no change worth a
@@ -374,3 +393,5 @@ Records
 * ``eco_release_1_2.rst``: the metal-only change of release 1.2 on the
   layout of 1.1, the spares used, the slack before and after, and what
   failed on the way.
+* ``speed_grade_400.rst``: release 1.2 at 10 ns, as routed and as a trial
+  layout, and the flow's hold reading against sign-off's.
