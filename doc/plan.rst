@@ -785,37 +785,57 @@ Proposed changes
 
 Where the depth of logic or a port's fan-out is the cause, the fix is in the
 RTL. Where placement, the tree or hold repair is the cause, it is in the
-flow.
+flow. The review of this section (design review, S1 to S14) shaped the
+details below.
 
-* Read-data port, RTL. ``host_rd_ready`` drives only three flops: a take
+* Read-data port, RTL. ``host_rd_ready`` drives only four flops: a take
   register (``host_rd_valid & host_rd_ready``), the select of two output
-  registers used in turn, and their valid bits. The output registers are
-  loaded ahead, so a word leaves at every edge while the host is ready. The
-  skid buffer, the credit count, the error capture, the counters and the
-  slot release act on the registered take, one edge later than now. The
-  ports then carry a 2:1 select after the registers, which the outputs' 1 ns
-  of slack covers. The counters and the capture move one edge later against
-  ``CTRL.CLEAR``, so the interface specification's rule for a clear at each
-  edge around a take must be restated and its tests run again.
-* Write-data port, RTL. The valid is registered with the data, which the
-  port already registers, and the arrival counter steps from the registered
-  valid. ``host_wr_ready`` then counts the word that may arrive in the
-  current cycle, so it falls one word earlier.
+  registers used in turn, and their two valid bits. The output registers are
+  loaded ahead, so a word leaves at every edge while the host is ready, and
+  a register is zeroed at the edge after its word leaves unless it is loaded
+  again, so every field reads 0 while ``host_rd_valid`` is low. The select
+  is kept in one copy for each byte of the port. The skid buffer, the
+  credit count, the error capture, the counters, the interrupt events and
+  the slot release act on the registered take, one edge later than now,
+  and read the taken word's ID, last flag and own status from the register
+  that it left, which is not loaded again before that edge. With the
+  registered take the credit loop is one cycle longer, so the credit count
+  grows from five to six words, the skid buffer keeps four entries beside
+  the two output registers, and at most six words lie between the syndrome
+  stage and the capture, still within two reads. ``host_rd_valid`` joins the
+  host gate's busy term, and the counters' gate is asked for in the cycle of
+  the registered take from the taken word's own status.
+* ``CTRL.CLEAR`` against a take, after that change. A clear in the take's
+  cycle or the next keeps the word in the capture and the counters, and a
+  clear two cycles after it drops the word from both. ``IRQ_STATUS`` is not
+  touched. The interface specification is to state this rule in place of
+  the present one.
+* Write-data port, RTL. The valid and ``host_wr_last`` are registered with
+  the data, and the arrival counter steps from the registered valid, so the
+  word position is the count plus the registered valid. ``host_wr_ready``
+  for the next cycle is high while a word is owed after the word that may be
+  in the input register and the one that may arrive now, so that it never
+  admits a ninth word of a request with nothing owed. Ready can then fall for
+  one cycle while the last word of a request is owed, and the last-flag
+  check and its interrupt come one cycle later.
 * Request port, flow first. ``host_req_valid`` met in the trial with
   0.23 ns left, so its input register stays. If routing takes that, the same
   registered-valid form as the write-data port applies.
-* Lane inputs, RTL. Each lane samples ``laneN_valid`` and ``laneN_data`` into
-  a register with no logic in front, and the elastic buffer is written from
-  that register one lane cycle later. Hold repair then pads a path that has
-  about 5 ns to spare.
+* Lane inputs, flow. A register in front of the elastic buffer would hold
+  the last word of a read when the PHY stops the lane clock right after it,
+  which the interface specification allows, so the lanes keep their RTL. The
+  repair after the tree reads each corner's port references on its own, as
+  in the trial, which met the lanes with 0.37 ns left, and the lane input
+  paths take buffers before delay cells where setup is short.
 * The pick, RTL. A pipelined pick, described below.
 * Clock trees, flow. The always-open gate's tree and the scheduler's gated
   tree are to arrive within 0.1 ns of each other at the pick's registers,
   by placing the always-open gate beside the other gates at the root of the
   core tree.
-* Hold repair, flow. The repair after the tree reads each corner's port
-  references on its own (done in the trial), and the lane input paths take
-  buffers before delay cells where setup is short.
+* Resets. The take register, the output select and valids and the pick's
+  stage-one valid and command kind take ``rst_core_n`` through the core's
+  reset synchronizer, as their neighbours do. Stage two issues only a grant
+  whose stage-one valid bit is set. Data registers need no reset.
 
 .. list-table:: Cost of the proposed RTL changes
    :header-rows: 1
@@ -825,93 +845,102 @@ flow.
      - Cycles
      - Power at 100 MHz, estimated
    * - Read-data port
-     - about 75 flops and 80 two-input selects
-     - none on the port; the capture and counters one edge later
-     - 0.4 mW, the second output register clocked with the first
+     - about 90 flops (the second output register of 75 bits, select copies,
+       take, valids, one more credit) and 80 two-input selects
+     - none on the port while the host is ready; the capture, counters and
+       interrupt events one edge later
+     - 0.5 mW, the second output register clocked with the first
    * - Write-data port
-     - 1 flop and a few gates
+     - 2 flops and a few gates
      - one more cycle from a word's accept to its slot, so a write becomes
-       eligible one cycle later
+       eligible one cycle later; ready may fall for one cycle before the
+       last word of a request
      - negligible
-   * - Lane inputs
-     - 99 flops (3 lanes of 32 data bits and valid)
-     - one lane cycle in the read return
-     - 0.55 mW while reads return, none while the lane clocks are stopped
    * - Pipelined pick
-     - about 40 flops (the one-hot grant of 24 entries, the command kind and
-       the bank) and 100 gates of masking
-     - one cycle more from a request's entry to its first command, no change
+     - about 45 flops (the one-hot grant of 24 entries, the stage-one valid,
+       the command kind and the bank, and the second form of the go bits)
+       and 150 gates of masking
+     - one cycle more from a request's entry to its first command; no change
        in row-hit throughput
-     - 0.2 mW, on the scheduler's gated clock
+     - 0.25 mW, on the scheduler's gated clock
 
 The power estimates take the design's average of about 5.5 uW for each
 register at full load, its logic and clock included (33 mW over 7,376
-registers at 80 MHz, scaled to 100 MHz). Together the changes add about 215
-flops and 400 cells to the 39,000 placed cells of 1.2, about 1%, and 1.2 mW
+registers at 80 MHz, scaled to 100 MHz). Together the changes add about 140
+flops and 300 cells to the 39,000 placed cells of 1.2, under 1%, and 0.8 mW
 to the 41 mW of full load at 100 MHz. The new registers sit on gated clocks
 that close while idle, so idle power keeps its share of about 13%.
 
 Read return budget at 10 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read return counts from the lane's last word to the host, so only the lane
-input register adds to it. The bench measures 9.22 cycles on release 1.2,
-against 9 in the budget above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Core cycles, worst case
-   * - Budget of release 1.2
-     - 9
-   * - Lane input register, one lane cycle of 9.8 to 10.2 ns
-     - 1
-   * - Read-data port with registered take
-     - 0
-   * - Total, against the limit of 12
-     - 10
+The read return counts from the lane's last word to the host. The bench
+measures 9.22 cycles on release 1.2, against 9 in the budget above, and a
+lane cycle of up to 10.2 ns is 1.02 core cycles at the grade's period. No
+proposed change adds a stage on this path: the read-data port loads its
+output registers as the head register is loaded now, and the lanes keep
+their RTL. The budget stays at 9 cycles, and the measured 9.22 against the
+limit of 12 is to be measured again at 10 ns with the lanes at both ends of
+their window.
 
 Pipelined pick
 ~~~~~~~~~~~~~~
 
 The pick is split into two stages. In cycle t the first stage chooses, from
 registered state, the entry and command for cycle t+1 and registers its
-one-hot grant, the command kind and the bank. In cycle t+1 the second stage
-builds the command from that grant, with the payload select over the entries,
-and writes the command register. The order of service stays: a command from
-``CMD``, refresh, the next burst of the request in progress, then the grant.
-Whatever takes the slot ahead of the grant drops it, and the first stage
-chooses again.
+one-hot grant, a valid bit, the command kind and the bank. In cycle t+1 the
+second stage builds the command from that grant, with the payload select
+over the entries, and writes the command register. The order of service
+stays: a command from ``CMD``, refresh, the next burst of the request in
+progress, then the grant.
 
-To keep one command in every core cycle, the first stage in cycle t leaves
-out the entry and the bank of the grant that issues in cycle t, and the go
-bits that gate it (``entry_go``, ``act_go``, ``rd_first_go``,
-``wr_first_go``) look two cycles ahead and count that command. The bank
-machines and timers still change on the command register, so ``t_rrd``,
-``t_faw``, the turnarounds and each bank's bounds are checked for the cycle in
-which the command leaves.
+The first stage chooses nothing for a slot that a burst of the request in
+progress, a due refresh or a command from ``CMD`` will take, since each is
+known a cycle ahead from registered state, so a grant is never dropped in
+stage two for them. It leaves out the entry and the bank of the grant that
+issues in cycle t, and only that grant. ``active_q`` and the entry's
+started state are set by the second stage, when the command issues. The
+refresh timer raises its due flag two cycles ahead for the go bits, and
+stage two drops any queue grant while a refresh is due or its PRE all is
+owed, so no queue command issues between a refresh falling due and its REF.
+
+The go bits that gate the pick (``entry_go``, ``act_go``, ``rd_first_go``,
+``wr_first_go``) are registered in two forms, one for a next command that
+is an ACT or a first burst and one for a next command that is not, and the
+first stage selects between them with the registered command kind of the
+grant in flight. That keeps ``t_rrd``, ``t_faw`` and the turnarounds exact
+with one select in front of the 24 entries, instead of the pick's own path.
+The first stage reads each bank's "ready next cycle" bits (the bank's
+remaining count at most 1), which is exact because the bank of the grant in
+flight is left out and refresh blocks grants. The row-hit flags are updated
+from the registered grant's bank and row, so a row miss in one bank keeps
+the spacing of PRE, ACT and first burst that it has now.
+
+The first stage runs from the go bits and entry flags through the request
+and the age matrix into the grant register, and the second from the grant
+through the payload select and the command build. Each holds part of the
+present path of 38 cells, and each must fit the 8.9 ns left after
+uncertainty and setup. How the path divides is to be read from the
+synthesized RTL of the change; it was not measured on 1.2.
 
 Each rule of the interface specification (Ordering) is kept as follows:
 
 * The same block address, or two reads with the same ID. The younger entry
-  stays blocked until the older one's first burst issues, which the first
-  stage sees one cycle later than now, so the younger waits one cycle longer.
+  stays blocked until the older one's first burst issues in stage two.
 * A request's bursts are never interleaved. The next burst of the request in
-  progress comes ahead of the grant, and no first burst is granted in the
-  two cycles after a request's last burst, one more than now, to cover the
-  oldest flag's lag.
+  progress comes ahead of the grant. The oldest flags are computed over the
+  valid entries that are not in progress, so they are current from the cycle
+  after a first burst, and the first stage can choose in the cycle after a
+  request's last burst for the cycle after that, as now. First bursts of
+  row-hit requests stay 8 cycles apart.
 * A PRE needed by the oldest request or a due refresh holds younger first
-  bursts off that bank. The oldest flags are registered, so a grant chosen in
-  cycle t acts on flags of cycle t-1. A grant made before the oldest request
-  turned to a miss issues one cycle late at most, as it can now.
+  bursts off that bank, from the registered oldest flags as now.
 * Bus direction. The rule reads the registered oldest-hit flags, as now.
 * Return slots. ``rb_slot_free`` is taken one more cycle late, which is safe
   because first bursts are at least 8 cycles apart.
-* Refresh. A refresh that falls due in cycle t takes the slot in cycle t+1
-  ahead of the grant, so its REF bound of 32 cycles gains at most one cycle,
-  inside the margin of the timing values that the specification allows.
+* Refresh. No queue command issues from the cycle in which a refresh falls
+  due until its REF, so the REF keeps the bound of 32 cycles.
 
 A request accepted in cycle a can then have its first command in a+5, one
-cycle later than now. The starvation bound of 32 cycles after the ACT of an
-oldest ready request gains at most one cycle.
+cycle later than now, and the oldest ready request's first burst keeps its
+bound of 32 cycles after its ACT.
