@@ -112,3 +112,8 @@ g400-record-paths:
 	  timeout 1800 openroad -no_splash -threads $(WORST_THREADS) -exit scripts/worst_paths.tcl > $(G400_RECORD_DIR)/func_$$corner.log 2>&1; \
 	  grep -q '^WORST PATHS DONE' $(G400_RECORD_DIR)/func_$$corner.log || { grep '^FAIL' $(G400_RECORD_DIR)/func_$$corner.log; exit 1; }; \
 	done
+
+# The grade's bench at 10 ns through sign-off, without coverage and mutants
+.PHONY: g400-bench-ci
+g400-bench-ci: $(G400_DESIGN)
+	$(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) --only lock,design,bench --out $(DMC_BUILD)/signoff/g400_ci
