@@ -212,3 +212,4 @@ eco2-builds: eco2-route eco2-handoff $(ECO2_SYNTH) $(ECO2_DESIGN)
 include mk/eco.mk
 include mk/eco2.mk
 include mk/g400.mk
+include mk/g400_bench.mk
