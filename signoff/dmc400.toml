@@ -121,11 +121,15 @@ names = ["apb_penable"]
 reason = "a transfer starts on the first cycle of apb_psel, whatever the phase, so that a setup phase during the release of rst_apb_n is not lost; the next cycle is the access phase by the APB protocol, so apb_penable carries nothing that the registers need"
 
 # review cases of the grade's bench, in runs of their own
+# The stream case (+test=stream +seed=15) fails on the RTL of 1.2 and runs from
+# make g400-bench-cases alone, since every run here must pass without a mutant.
 [[extra_bench]]
 top = "tb_dmc"
 files = ["build/g400/src/tb/tb_dmc_pkg.sv", "build/g400/src/tb/tb_clocks.sv", "build/g400/src/tb/tb_lane_phy.sv",
          "build/g400/src/tb/tb_ddr2_model.sv", "build/g400/src/tb/tb_host.sv", "build/g400/src/tb/tb_apb_master.sv",
          "build/g400/src/tb/tb_ref_model.sv", "build/g400/src/tb/tb_scoreboard.sv", "build/g400/src/tb/tb_dmc.sv"]
 inc = ["build/g400/src/tb"]
-plusargs = ["+test=torn_read +seed=13", "+test=saturation_clear +seed=14"]
+plusargs = ["+test=torn_read +seed=13", "+test=saturation_clear +seed=14", "+test=lane_stop +seed=16",
+  "+test=write_port +seed=17", "+test=capture_edges +seed=18", "+test=act_spacing +seed=19",
+  "+test=bank_conflict +seed=20", "+test=refresh_grant +seed=21", "+test=pick_sweep +seed=22"]
 timescale = "1ns/1ps"
