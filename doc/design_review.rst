@@ -13,9 +13,17 @@ reviewed again and gave no failing case. The counters' change of release
 interface specification (Error capture) and the counters' pipeline in the
 RTL, by working clears at each edge around a take, a counter's own clear, the
 eighth word, two words in a row, saturation, the counters' gated clock and a
-reset of one domain through that pipeline, and added C1 to C10. Each row gives the
-failing case, its severity, the fix that the specification now carries and
-the test or run that covers it. The test names
+reset of one domain through that pipeline, and added C1 to C10. The changes
+proposed for the DDR2-400 grade (implementation plan, Speed grade 400) were
+reviewed with only the requirements, that section and the units' RTL of
+release 1.2, by working each change through a full and an empty skid buffer
+with the ready falling at each edge, the pick's pipeline with a request
+arriving, becoming ready or a refresh falling due at each edge, bank timing
+at the first cycle after a command, and a reset of one domain alone, and
+added S1 to S14. Their fixes are in the plan, since the grade's RTL is not yet
+written. Each row gives the
+failing case, its severity, the fix that the specification or the plan now
+carries and the test or run that covers it. The test names
 are the bench runs (``+test=NAME``) and the project's scripts.
 
 .. list-table::
@@ -339,8 +347,10 @@ are the bench runs (``+test=NAME``) and the project's scripts.
        clears: the capture, the first ``OVERFLOW`` and one replacement.
      - low
      - The specification bounds the tries at four.
-     - Text only. The torn-read sequence of ``test=fault`` tears one try, and
-       no test places all three changes between the reads of three tries.
+     - ``test=torn_read`` of the DDR2-400 grade's bench (run of its own):
+       the capture, the first ``OVERFLOW`` and one replacement each land
+       inside one of three tries, and the fourth try is accepted with the
+       model's values. It passes on the RTL of 1.2 at 10 and 12.5 ns.
    * - C5
      - Software that reads ``ERR_INFO`` before a counter can see a word in
        the counter that its capture read missed.
@@ -394,5 +404,140 @@ are the bench runs (``+test=NAME``) and the project's scripts.
      - Both agree with the specification: the clear wins, and a saturated
        counter cleared after a take reads 0 or 1 as for any other value.
      - ``make eco2-unit`` writes each counter at every edge around a take.
-       Saturation is not tested.
-
+       ``test=saturation_clear`` of the DDR2-400 grade's bench saturates
+       ``CNT_UNCORR`` and brings ``CNT_CORR`` to 0xFFFF at the clear's edge,
+       with takes at edges -4 to +3 of ``CTRL.CLEAR``. It passes on the RTL of
+       1.2 at 10 and 12.5 ns.
+   * - S1
+     - The read-data port with a registered take keeps a credit count of five: a
+       word's credit returns one edge later, so five words pass in six cycles
+       and the port idles one cycle in six. Row-hit reads then back up into
+       the return buffer.
+     - high
+     - The credit count grows to six, with the skid buffer at four entries beside the
+       two output registers.
+     - ``test=stream``: 64 row-hit reads with ``host_rd_ready`` high,
+       ``host_rd_valid`` judged in every cycle. It fails on 1.2: one
+       cycle without a word between words 1 and 2 of the first read,
+       with lanes at 0.98 of the period. The specification does not
+       ask for it, so the miss is kept as the target of the grade's
+       RTL.
+   * - S2
+     - With the registered take, the capture of the last word of a read acts one edge
+       after the host's gate has closed, and the capture's ID, word and
+       address come from a register already loaded again.
+     - high
+     - ``host_rd_valid`` joins the host gate's busy term; the capture reads the taken
+       word from the register that it left.
+     - ``test=capture_edges``: only word 7, then only word 0 corrected, with
+       the queue idle. Passes on 1.2.
+   * - S3
+     - The counters' gate is asked for from the word now at the port, not the word
+       taken one edge earlier, so a corrected word followed by a clean one is
+       lost from the count.
+     - high
+     - The counters' gate is asked for in the cycle of the registered take, from the
+       taken word's own status.
+     - ``test=capture_edges``: a corrected and an uncorrectable word as word
+       3 and as word 7, each followed at once by a clean word. Passes
+       on 1.2.
+   * - S4
+     - The rule for ``CTRL.CLEAR`` at each edge around a take moves by one edge with
+       the registered take, and the plan did not state it.
+     - medium
+     - A clear in the take's cycle or the next keeps the word in the capture and the
+       counters; two cycles after, it drops it from both. The specification is
+       to say so.
+     - The clear sweep of ``test=fault`` and ``make eco2-unit`` cover the
+       present rule. The new rule is to be tested with the grade's
+       RTL.
+   * - S5
+     - The 2:1 output select drives 76 pins, and an empty output register would show
+       its old word while ``host_rd_valid`` is low.
+     - medium
+     - The select is kept in one copy per byte, and a register is zeroed at the edge
+       after its word leaves unless it is loaded again.
+     - The scoreboard's check that data outputs are 0 while their valid is 0,
+       in every run (8,618 cycles in ``test=stream``). The select's
+       timing is for the grade's routed worst paths, not yet run.
+   * - S6
+     - With a registered valid on the write-data port, a ready that reads only the
+       word count admits a ninth word of a request with nothing owed, which
+       overwrites word 0 of the finished write.
+     - high
+     - Ready counts the word in the input register and the one that may arrive now;
+       the last-flag check moves one cycle.
+     - ``test=write_port``: one and two writes owed, words back to back or
+       with a gap before word 7, wrong last flags on words 3 and 7, a
+       stray word held when none is owed. Passes on 1.2.
+   * - S7
+     - A register in front of each lane's elastic buffer holds a read's last word
+       when the PHY stops the lane clock right after it, so the read never
+       returns.
+     - high
+     - The lanes keep their RTL; the lane inputs are met in the flow.
+     - ``test=lane_stop``: each lane clock stops at the edge of its last
+       word, the lanes up to a cycle apart. Passes on 1.2 (worst
+       return 9.4 cycles).
+   * - S8
+     - The read return budget started from 9 cycles where the bench measures 9.22,
+       and a lane cycle of 10.2 ns is 1.02 core cycles.
+     - low
+     - The budget names both figures; no proposed change adds a stage on the path.
+     - ``test=stream`` and ``test=lane_stop``, with lanes at 0.98 and 1.02 of
+       the period: every read return at most 12 cycles.
+   * - S9
+     - Barring first bursts for two cycles after a request's last burst makes row-hit
+       requests 9 or 10 cycles apart.
+     - high
+     - The oldest flags are computed over entries not in progress, so the bar stays
+       at one cycle and first bursts stay 8 cycles apart.
+     - ``test=stream``: first bursts of 64 row-hit reads and of 64 row-hit
+       writes exactly 8 cycles apart. That part passes on 1.2.
+   * - S10
+     - A queue command chosen before a refresh fell due issues after it, and with
+       ``t_ras`` of 31 the REF comes up to 29 cycles late.
+     - high
+     - The refresh timer raises its due flag two cycles ahead, and stage two drops
+       every queue grant while a refresh is due or its PRE all is owed.
+     - ``test=refresh_grant``: an ACT and a first burst placed from 4 cycles
+       before to 4 after the due point, with another bank inside
+       ``t_ras``. Passes on 1.2. The due point is estimated from the
+       ports, so a command one or two cycles before it is not judged.
+   * - S11
+     - The go bits of the next cycle cannot count the ACT chosen in the current cycle
+       without the pick's own path, so two ACTs can issue closer than
+       ``t_rrd`` or five inside ``t_faw``.
+     - high
+     - The go bits are registered in two forms and selected by the registered command
+       kind of the grant in flight.
+     - ``test=act_spacing``: ``t_rrd`` 1 to 4 by ``t_faw`` 5 to 8, each bound
+       met exactly at least once. Passes on 1.2.
+   * - S12
+     - Reading the banks' state of the current cycle in stage one adds up to three
+       cycles to a same-bank row miss.
+     - medium
+     - Stage one reads each bank's ready-next-cycle bits, and the row-hit flags
+       update from the registered grant.
+     - ``test=bank_conflict``: all 27 settings of ``t_rp``, ``t_rcd`` and
+       ``t_rtp`` from 2 to 4, each distance met exactly. Passes on
+       1.2.
+   * - S13
+     - A grant dropped because a burst took its slot keeps the oldest ready entry
+       behind younger ones, and a first burst dropped after its entry was
+       marked in progress frees a younger same-block entry.
+     - high
+     - Stage one chooses nothing for a slot that a burst, a refresh or ``CMD`` will
+       take, and the entry is marked in progress when its command issues.
+     - ``test=pick_sweep``: two older misses arriving 0 to 11 cycles after a
+       row-hit read, and a write held back by a refresh with a read of
+       its block waiting. Passes on 1.2.
+   * - S14
+     - A reset of one domain in the middle of the new pipelines: a take register
+       without reset, a stage-one grant kept over ``rst_core_n``, a lane word
+       held while its clock is stopped.
+     - high
+     - The new control registers take the core's reset, and stage two issues only a
+       grant whose stage-one valid bit is set.
+     - Not yet written: a test that applies each reset alone at these points
+       (``test=reset_points``) is planned with the grade's RTL.

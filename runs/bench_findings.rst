@@ -436,3 +436,32 @@ request (``test=fault``), and the count two edges late (``test=fault``). The
 gate request stuck at 1 costs only power, and no test of function can catch
 it. The hand-made copies are not kept, except the last one, which ``make
 eco2-unit`` runs on the unit bench (``UNIT FAIL 22 errors``).
+
+The DDR2-400 grade's bench on release 1.2
+-----------------------------------------
+
+The grade's bench (``eco/release_2_0_bench.patch``) runs the 12 runs at 10 ns
+and at 12.5 ns, and the cases of review rows C4, C10 and S1 to S13 in runs of
+their own at both periods (``make g400-bench-cases``). At 12.5 ns the 12 runs
+give the same port digests and ``FIGURE`` lines as the bench of 1.2 on the
+RTL of 1.2. At 10 ns every run passes, and sign-off's coverage and mutants
+pass with the same four survivors. Two cases found what 1.2 does outside the
+specification's rules, and no case found a fault against them.
+
+* ``test=stream`` fails on 1.2 at both periods. With the lanes at 0.98 of the
+  core period, ``host_rd_valid`` is low for one cycle between words 1 and 2
+  of the first read of a 64-read stream (``BENCH ERROR lanes at 0.98 of the
+  core period, read stream: host_rd_valid fell 1 times between the first
+  and the last word``), then stays high to the end. The specification does
+  not ask for an unbroken stream, so this is a miss against the grade's goal
+  for its read-data port (review row S1), kept as the case that the grade's
+  RTL must pass. The run is left out of sign-off's extra runs, since every
+  run there must pass without a mutant.
+* After a ``CTRL.LOAD`` that raises ``t_refi`` from 64 to 312, 1.2 issued the
+  next REF on the old 64-cycle schedule, which the model reported as ``REF 1
+  is 250 cycles off``. The specification does not say when the first
+  refresh after a new ``t_refi`` falls due, so ``test=pick_sweep`` keeps the
+  interval at 64 to its end, and the question stays open for the
+  specification.
+
+The reset case of review row S14 is not yet written.
