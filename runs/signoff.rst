@@ -449,3 +449,24 @@ run of commit ``658fa28`` on the same build printed:
    PASS  faults       8 of 8 items passed, 320 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS dmc_eco1: 33 passed; not applicable: levels
+
+Releases after the DDR2-400 trial
+---------------------------------
+
+The grade's work changed two flow hooks that every release reads: the
+floorplan script can hold an inner channel, and the repair after the tree
+can read each corner's port references on its own. Both act only when the
+grade's flow asks for them. ``make signoff THREADS=8`` in a clean clone of
+commit ``841fb53``, without ``--record``, so that the record check compared
+every figure with ``runs/signoff.csv``, took 131 minutes beside other work
+and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmc: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dmc_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS dmc_eco2: 32 passed; not applicable: levels, faults
+
+Each of the three passed ``lock``, ``rebuilt`` (6 of 6, the committed views
+equal the rebuilt ones) and ``record`` (20 of 20), and 1.1 and 1.2 passed
+``frozen``. Every own check passed on all three layouts.
