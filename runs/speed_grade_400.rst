@@ -92,7 +92,9 @@ placement on the database after global routing.
      - 5 tracks (10,707)
      - 2 tracks (10,909)
 
-Only ``host_rd_ready`` misses in run B. Its path after the 6.5 ns outside
+In shift mode at the slow corner, run B keeps at least +25.4 ns (the scan
+inputs, bounded at 10 ns from ``scan_clk``), and at the fast corner at least
++0.072 ns. Only ``host_rd_ready`` misses in run B. Its path after the 6.5 ns outside
 runs through nine cells into the error capture's address registers
 (``u_err_capture.addr_q``), and the first four, which spread the ready to its
 loads, take 1.0 ns. Detailed routing was not run, since the trial is not
