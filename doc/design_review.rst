@@ -539,5 +539,8 @@ are the bench runs (``+test=NAME``) and the project's scripts.
      - high
      - The new control registers take the core's reset, and stage two issues only a
        grant whose stage-one valid bit is set.
-     - Not yet written: a test that applies each reset alone at these points
-       (``test=reset_points``) is planned with the grade's RTL.
+     - ``test=reset_points``: 27 resets, each alone at its minimum length,
+       around a word's take, between an ACT and its first burst, and after
+       the lane clocks stopped with words in flight; then first accesses,
+       the command order, the registers and 32 reads in flight. Passes on
+       1.2.

@@ -441,7 +441,7 @@ The DDR2-400 grade's bench on release 1.2
 -----------------------------------------
 
 The grade's bench (``eco/release_2_0_bench.patch``) runs the 12 runs at 10 ns
-and at 12.5 ns, and the cases of review rows C4, C10 and S1 to S13 in runs of
+and at 12.5 ns, and the cases of review rows C4, C10 and S1 to S14 in runs of
 their own at both periods (``make g400-bench-cases``). At 12.5 ns the 12 runs
 give the same port digests and ``FIGURE`` lines as the bench of 1.2 on the
 RTL of 1.2. At 10 ns every run passes, and sign-off's coverage and mutants
@@ -464,4 +464,6 @@ specification's rules, and no case found a fault against them.
   interval at 64 to its end, and the question stays open for the
   specification.
 
-The reset case of review row S14 is not yet written.
+The cases of rows S1 to S14 were each written against the specification and
+run on 1.2; apart from ``test=stream``, which fails there, none was run on a
+broken copy of the RTL to see it fail.

@@ -131,5 +131,6 @@ files = ["build/g400/src/tb/tb_dmc_pkg.sv", "build/g400/src/tb/tb_clocks.sv", "b
 inc = ["build/g400/src/tb"]
 plusargs = ["+test=torn_read +seed=13", "+test=saturation_clear +seed=14", "+test=lane_stop +seed=16",
   "+test=write_port +seed=17", "+test=capture_edges +seed=18", "+test=act_spacing +seed=19",
-  "+test=bank_conflict +seed=20", "+test=refresh_grant +seed=21", "+test=pick_sweep +seed=22"]
+  "+test=bank_conflict +seed=20", "+test=refresh_grant +seed=21", "+test=pick_sweep +seed=22",
+  "+test=reset_points +seed=23"]
 timescale = "1ns/1ps"
