@@ -1,6 +1,7 @@
 # Project checks outside sign-off
 
 CHECKS_DIR ?= build/checks
+CHECKS_FUNC_SDC ?= constraints/dmc_func.sdc
 CHECKS_THREADS ?= 4
 POPPY ?= poppy
 CHECKS_OPENROAD = openroad -no_splash -threads $(CHECKS_THREADS) -exit
@@ -53,7 +54,7 @@ checks: check-gray check-clock check-sram-slew check-scan check-xcheck check-pow
 check-gray: $$(CHECKS_DEF) $$(SRAM_LEF) $$(SRAM_LIB)
 	@echo "gray: $(CHECKS_DEF), log in $(CHECKS_DIR)/gray/gray_skew.log"
 	@mkdir -p $(CHECKS_DIR)/gray
-	@status=0; $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_DEF=$(CHECKS_DEF) CHECK_SDC=constraints/dmc_func.sdc \
+	@status=0; $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_DEF=$(CHECKS_DEF) CHECK_SDC=$(CHECKS_FUNC_SDC) \
 	  timeout 900 $(CHECKS_OPENROAD) scripts/gray_skew.tcl > $(CHECKS_DIR)/gray/gray_skew.log 2>&1 || status=$$?; \
 	  $(call CHECKS_SHOW,$(CHECKS_DIR)/gray/gray_skew.log); \
 	  test $$status -eq 0 && grep -q '^GRAY SKEW PASS' $(CHECKS_DIR)/gray/gray_skew.log
@@ -81,7 +82,7 @@ CHECKS_SRAM_SLEW ?= $(SRAM_PIN_SLEW)
 CHECKS_SRAM_CORNERS = ss_100C_1v60 ff_n40C_1v95
 define CHECKS_SRAM_RUN
 echo "sram slew: $(CHECKS_DEF), corner $(1), log in $(CHECKS_DIR)/sram/sram_slew_$(1).log"; \
-  status=0; $(call CHECKS_LAYOUT_ENV,$(1)) CHECK_DEF=$(CHECKS_DEF) CHECK_SDC=constraints/dmc_func.sdc \
+  status=0; $(call CHECKS_LAYOUT_ENV,$(1)) CHECK_DEF=$(CHECKS_DEF) CHECK_SDC=$(CHECKS_FUNC_SDC) \
     CHECK_SRAM_SLEW=$(CHECKS_SRAM_SLEW) CHECK_WORK=$(CHECKS_DIR)/sram \
     timeout 1800 $(CHECKS_OPENROAD) scripts/sram_slew.tcl > $(CHECKS_DIR)/sram/sram_slew_$(1).log 2>&1 || status=$$?; \
   grep -e '^FAIL' $(CHECKS_DIR)/sram/sram_slew_$(1).log | head -12; \
@@ -140,7 +141,8 @@ check-xcheck: $$(CHECKS_XCHECK_NETLIST)
 # CHECKS_ACCEPT_BENCH_FAIL = 1 for a trial.
 CHECKS_BENCH_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null),\
   $(BENCH_FILES),tb/tb_dmc_pkg.sv $(filter-out tb/tb_dmc_pkg.sv tb/tb_dmc.sv,$(wildcard tb/*.sv)) tb/tb_dmc.sv)
-CHECKS_WORKLOAD = $(CHECKS_GATE_SIM) -Itb $(CHECKS_NETLIST) $(CHECKS_BENCH_FILES) --top tb_dmc +test=workload
+CHECKS_WORKLOAD_ARGS ?=
+CHECKS_WORKLOAD = $(CHECKS_GATE_SIM) -Itb $(CHECKS_NETLIST) $(CHECKS_BENCH_FILES) --top tb_dmc +test=workload $(CHECKS_WORKLOAD_ARGS)
 CHECKS_POWER_DIR = $(CHECKS_DIR)/power
 CHECKS_ACCEPT_BENCH_FAIL ?= 0
 
@@ -189,7 +191,7 @@ endef
 # Idle against full-load power at the typical corner. With CHECKS_POWER_SPEF
 # the netlist is read with that SPEF, else the layout gives both.
 CHECKS_POWER_SPEF ?=
-CHECKS_POWER_ENV = $(call CHECKS_LAYOUT_ENV,tt_025C_1v80) CHECK_SDC=constraints/dmc_func.sdc CHECK_SCOPE=tb_dmc/dut \
+CHECKS_POWER_ENV = $(call CHECKS_LAYOUT_ENV,tt_025C_1v80) CHECK_SDC=$(CHECKS_FUNC_SDC) CHECK_SCOPE=tb_dmc/dut \
   CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_POWER_SPEF) CHECK_DEF=$(CHECKS_NETLIST_DEF)
 
 check-power: $(CHECKS_POWER_DIR)/load.saif $(CHECKS_POWER_DIR)/idle.saif
@@ -226,18 +228,18 @@ check-bad-inputs: $$(CHECKS_PLACED_DEF) $$(CHECKS_DEF) $(CHECKS_NETLIST) $(CHECK
 	@echo "bad inputs: gray pointers with a far synchronizer"
 	sed -f tests/cases/gray_far_synchronizer.sed $(CHECKS_PLACED_DEF) > $(CHECKS_BAD)/gray_far_synchronizer.def
 	! cmp -s $(CHECKS_PLACED_DEF) $(CHECKS_BAD)/gray_far_synchronizer.def
-	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_WORK=$(CHECKS_BAD) CHECK_DEF=$(CHECKS_BAD)/gray_far_synchronizer.def CHECK_SDC=constraints/dmc_func.sdc \
+	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_WORK=$(CHECKS_BAD) CHECK_DEF=$(CHECKS_BAD)/gray_far_synchronizer.def CHECK_SDC=$(CHECKS_FUNC_SDC) \
 	  timeout 900 $(CHECKS_OPENROAD) scripts/gray_skew.tcl > $(CHECKS_BAD)/gray.log 2>&1
 	@grep -e '  over' -e '^GRAY SKEW FAIL' $(CHECKS_BAD)/gray.log
 	@echo "bad inputs: clock tree against a clock-path slew limit of 20 ps"
 	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_WORK=$(CHECKS_BAD) CHECK_DEF=$(CHECKS_DEF) CHECK_MODE=func \
-	  CHECK_SDC="constraints/dmc_func.sdc tests/cases/clock_tight_slew.sdc" \
+	  CHECK_SDC="$(CHECKS_FUNC_SDC) tests/cases/clock_tight_slew.sdc" \
 	  timeout 1800 $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BAD)/clock.log 2>&1
 	@grep -m 3 'FAIL clock .*: slew' $(CHECKS_BAD)/clock.log
 	@grep '^CLOCK TREE FAIL' $(CHECKS_BAD)/clock.log
 	@echo "bad inputs: clock tree with one core clock gate slowed four times"
 	@! $(call CHECKS_LAYOUT_ENV,ss_100C_1v60) CHECK_WORK=$(CHECKS_BAD) CHECK_DEF=$(CHECKS_DEF) CHECK_MODE=func \
-	  CHECK_SDC="constraints/dmc_func.sdc tests/cases/clock_slow_gate.sdc" \
+	  CHECK_SDC="$(CHECKS_FUNC_SDC) tests/cases/clock_slow_gate.sdc" \
 	  timeout 1800 $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_BAD)/clock_skew.log 2>&1
 	@grep 'FAIL clock core_clk: skew' $(CHECKS_BAD)/clock_skew.log
 	@grep '^CLOCK TREE FAIL' $(CHECKS_BAD)/clock_skew.log

@@ -33,7 +33,11 @@ VIEWS_RUN_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/dmc_$(mode).sdc)
 # write_timing_model counts an input's driving cell into every arc from that
 # input, the clock ports' too, and the top has its own drivers. Only the
 # run-time copy loses the lines.
-$(VIEWS_WORK)/dmc_%.sdc: constraints/dmc_%.sdc
+# A grade names the constraints of each mode through VIEWS_MODE_SDC_<mode>.
+VIEWS_MODE_SDC_func ?= constraints/dmc_func.sdc
+VIEWS_MODE_SDC_shift ?= constraints/dmc_shift.sdc
+
+$(VIEWS_WORK)/dmc_%.sdc: $$(VIEWS_MODE_SDC_$$*)
 	@echo "views: $< without set_driving_cell into $@"
 	@mkdir -p $(@D)
 	sed -e '/^ *set_driving_cell /d' $< > $@.tmp
