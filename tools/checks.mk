@@ -2,6 +2,8 @@
 
 CHECKS_DIR ?= build/checks
 CHECKS_FUNC_SDC ?= constraints/dmc_func.sdc
+CHECKS_MODE_SDC_func = $(CHECKS_FUNC_SDC)
+CHECKS_MODE_SDC_shift ?= constraints/dmc_shift.sdc
 CHECKS_THREADS ?= 4
 POPPY ?= poppy
 CHECKS_OPENROAD = openroad -no_splash -threads $(CHECKS_THREADS) -exit
@@ -69,7 +71,7 @@ check-clock: $$(CHECKS_DEF) $$(SRAM_LEF) $$(SRAM_LIB)
 CHECKS_CLOCK_LOG = $(CHECKS_DIR)/clock/clock_$(1)_$(2).log
 define CHECKS_CLOCK_RUN
 echo "clock: $(CHECKS_DEF), mode $(1), corner $(2), log in $(CHECKS_CLOCK_LOG)"; \
-  status=0; $(call CHECKS_LAYOUT_ENV,$(2)) CHECK_DEF=$(CHECKS_DEF) CHECK_MODE=$(1) CHECK_SDC=constraints/dmc_$(1).sdc \
+  status=0; $(call CHECKS_LAYOUT_ENV,$(2)) CHECK_DEF=$(CHECKS_DEF) CHECK_MODE=$(1) CHECK_SDC=$(CHECKS_MODE_SDC_$(1)) \
     timeout 1800 $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $(CHECKS_CLOCK_LOG) 2>&1 || status=$$?; \
   $(call CHECKS_SHOW,$(CHECKS_CLOCK_LOG)); \
   test $$status -eq 0 && grep -q '^CLOCK TREE PASS' $(CHECKS_CLOCK_LOG) || failed="$$failed $(1)/$(2)"; \
