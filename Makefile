@@ -213,3 +213,5 @@ include mk/eco.mk
 include mk/eco2.mk
 include mk/g400.mk
 include mk/g400_bench.mk
+include mk/g400_faults.mk
+include mk/g400_unit.mk

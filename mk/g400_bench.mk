@@ -1,21 +1,31 @@
 # DDR2-400 grade: bench runs and comparison
+#
+# The runs and review cases take the grade's bench on release 2.0. The
+# comparison takes the grade's bench on the RTL of 1.2 (the bench copy)
+# against release 1.2's own bench, so that both see the same RTL.
 
 G400_BENCH_DIR = $(G400_DIR)/bench
 G400_BENCH = $(G400_BENCH_DIR)/obj/tb_dmc
 G400_BASE_BENCH_DIR = $(G400_DIR)/bench_eco2
 G400_BASE_BENCH = $(G400_BASE_BENCH_DIR)/obj/tb_dmc
 G400_BASE_PERIOD = 12.5
+G400_COPY_BENCH_DIR = $(G400_COPY_DIR)/bench
+G400_COPY_BENCH = $(G400_COPY_BENCH_DIR)/obj/tb_dmc
 G400_BENCH_MAKE = $(MAKE) --no-print-directory -C $(G400_SRC) -f tb/bench.mk BENCH_DIR=$(DMC_HOME)/$(G400_BENCH_DIR)
 
 .PHONY: g400-bench-build g400-bench-runs g400-bench-cases g400-bench-lane-window g400-bench-compare \
   g400-bench-compare-bad-input g400-bench-all
 
-# Both benches: the grade's, and release 1.2's on the same RTL
-g400-bench-build: $(G400_BENCH) $(G400_BASE_BENCH)
+# The grade's bench on 2.0 and on the bench copy, and release 1.2's bench
+g400-bench-build: $(G400_BENCH) $(G400_COPY_BENCH) $(G400_BASE_BENCH)
 
 $(G400_BENCH): $(G400_DESIGN)
-	@echo "g400: grade's bench in $(G400_BENCH_DIR)"
+	@echo "g400: grade's bench on release 2.0 in $(G400_BENCH_DIR)"
 	$(G400_BENCH_MAKE) bench-build
+
+$(G400_COPY_BENCH): $(G400_COPY_DESIGN)
+	@echo "g400: grade's bench on the RTL of 1.2 in $(G400_COPY_BENCH_DIR)"
+	$(MAKE) --no-print-directory -C $(G400_COPY_SRC) -f tb/bench.mk BENCH_DIR=$(DMC_HOME)/$(G400_COPY_BENCH_DIR) bench-build
 
 $(G400_BASE_BENCH): $(ECO2_DESIGN)
 	@echo "g400: release 1.2's bench in $(G400_BASE_BENCH_DIR)"
@@ -53,7 +63,7 @@ for run in $$runs; do \
   args=$$(echo $$run | tr ',' ' '); \
   name=$$(echo $$run | tr -d '+' | tr '=' '-' | tr ',' '_'); \
   $(G400_BASE_BENCH) $$args +period_ns=$(G400_BASE_PERIOD) > $$folder/$$name.base.log 2>&1; \
-  $(G400_BENCH) $$args $$extra +period_ns=$(G400_BASE_PERIOD) > $$folder/$$name.g400.log 2>&1; \
+  $(G400_COPY_BENCH) $$args $$extra +period_ns=$(G400_BASE_PERIOD) > $$folder/$$name.g400.log 2>&1; \
   grep -E "port digests|^FIGURE " $$folder/$$name.base.log > $$folder/$$name.base.lines; \
   grep -E "port digests|^FIGURE " $$folder/$$name.g400.log > $$folder/$$name.g400.lines; \
   if grep -q "port digests" $$folder/$$name.base.lines && cmp -s $$folder/$$name.base.lines $$folder/$$name.g400.lines; then \
@@ -73,7 +83,7 @@ endef
 G400_COMPARE_DIR = $(G400_DIR)/bench_compare
 G400_RUNS = $$(python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(ECO2_SRC)/design.json"))["bench"]["plusargs"]))')
 
-g400-bench-compare: $(G400_BENCH) $(G400_BASE_BENCH)
+g400-bench-compare: $(G400_COPY_BENCH) $(G400_BASE_BENCH)
 	@echo "g400-bench-compare: port digests and FIGURE lines at $(G400_BASE_PERIOD) ns, logs in $(G400_COMPARE_DIR)"
 	@runs="$(G400_RUNS)"; extra=""; folder=$(G400_COMPARE_DIR); $(G400_COMPARE_SCRIPT) \
 	  || { echo "g400-bench-compare: the benches differ"; exit 1; }
@@ -82,7 +92,7 @@ g400-bench-compare: $(G400_BENCH) $(G400_BASE_BENCH)
 # The comparison must fail when the grade's bench runs its lanes at another period
 G400_COMPARE_BAD = $(G400_DIR)/bench_compare_bad
 
-g400-bench-compare-bad-input: $(G400_BENCH) $(G400_BASE_BENCH)
+g400-bench-compare-bad-input: $(G400_COPY_BENCH) $(G400_BASE_BENCH)
 	@mkdir -p $(G400_COMPARE_BAD)
 	@runs="+test=latency,+seed=2 +test=crc,+seed=4"; extra=+lane_period_ns=12.4; folder=$(G400_COMPARE_BAD)/runs; \
 	  ! ( $(G400_COMPARE_SCRIPT) ) > $(G400_COMPARE_BAD)/compare.log 2>&1
