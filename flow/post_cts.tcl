@@ -22,6 +22,11 @@ foreach pin [get_pins -hierarchical *u_icg/CLK] {
 }
 puts "Clock gates given a buffer of their own: $gate_buffers"
 
+# Delay the scheduler's gated tree when asked to
+if {[info exists ::env(DMC_SCHEDULER_TREE_DELAY)] && $::env(DMC_SCHEDULER_TREE_DELAY) ne {}} {
+  source [file join [file dirname [info script]] pick_trees.tcl]
+}
+
 # Repair each side at its own corner when asked to, else both at once
 if {[info exists ::env(DMC_REPAIR_BY_CORNER)] && $::env(DMC_REPAIR_BY_CORNER)} {
   source [file join [file dirname [info script]] post_cts_corners.tcl]

@@ -1,24 +1,6 @@
 # Timing repair after the clock tree, each side at its own corner
 
-# Read the constraints with the port references of one corner
-# The port delays count from the register nearest the mean clock arrival over
-# every corner of the session, while sign-off times one corner at a time and
-# picks the register for that corner alone. With both corners loaded, port
-# hold slack at the fast corner was up to 88 ps away from a fast-only session.
-# The timer's list of corners is therefore cut to the one corner while the
-# SDC is read, and restored at once.
-proc read_constraints_at {corner} {
-  set scene [sta::find_scene $corner]
-  rename ::sta::scenes ::sta::session_scenes
-  proc ::sta::scenes {} [list return [list $scene]]
-  set failed [catch {read_sdc $::env(DMC_TIMING_SDC)} message options]
-  rename ::sta::scenes {}
-  rename ::sta::session_scenes ::sta::scenes
-  if {$failed} {
-    return -options $options $message
-  }
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] corner_constraints.tcl]
 
 set ::clock_tree_built 1
 
@@ -30,6 +12,9 @@ repair_timing_helper -setup
 # The setup repair can pad hold too, judged there with the slow references,
 # so hold is repaired last and has the final word.
 read_constraints_at fast
+if {[info exists ::env(DMC_PAD_LANE_INPUTS)] && $::env(DMC_PAD_LANE_INPUTS)} {
+  source [file join [file dirname [info script]] lane_inputs.tcl]
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
