@@ -123,25 +123,25 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/placed
 
 .PHONY: ci ci-benches
-ci: check-codes ci-benches eco-unit eco2-unit synth place check-floorplan early eqcheck-placed
+ci: check-codes ci-benches eco-unit eco2-unit g400-unit g400-patch-check-bad-input synth place check-floorplan early \
+  eqcheck-placed g400-place g400-check-placed g400-early g400-eqcheck-placed
 	@echo "ci: done"
 
-# The benches of 1.0, of the copy of 1.2 and of the DDR2-400 grade run side
-# by side, each on a share of the threads, after the copies are made.
-CI_BENCH_THREADS ?= 5
+# The benches of 1.0 and of release 2.0 run side by side, each on a share of
+# the threads, after the copies are made. Release 1.2's bench is left to make
+# signoff, since 1.2 is frozen and its copy changes only with its patch.
+CI_BENCH_THREADS ?= 7
 CI_DIR = $(DMC_BUILD)/ci
 
-ci-benches: $$(ECO2_DESIGN) $$(G400_DESIGN)
+ci-benches: $$(G400_DESIGN)
 	@mkdir -p $(CI_DIR)
-	@echo "ci-benches: bench, eco2-bench and g400-bench-ci side by side, logs in $(CI_DIR)"
+	@echo "ci-benches: bench and g400-bench-ci side by side, logs in $(CI_DIR)"
 	@failed=0; \
 	  $(MAKE) bench THREADS=$(CI_BENCH_THREADS) > $(CI_DIR)/bench.log 2>&1 & bench=$$!; \
-	  $(MAKE) eco2-bench THREADS=$(CI_BENCH_THREADS) > $(CI_DIR)/eco2-bench.log 2>&1 & eco2=$$!; \
 	  $(MAKE) g400-bench-ci THREADS=$(CI_BENCH_THREADS) > $(CI_DIR)/g400-bench-ci.log 2>&1 & g400=$$!; \
 	  wait $$bench || { echo "ci-benches: bench failed"; failed=1; }; \
-	  wait $$eco2 || { echo "ci-benches: eco2-bench failed"; failed=1; }; \
 	  wait $$g400 || { echo "ci-benches: g400-bench-ci failed"; failed=1; }; \
-	  for log in bench eco2-bench g400-bench-ci; do echo "== $$log"; cat $(CI_DIR)/$$log.log; done; \
+	  for log in bench g400-bench-ci; do echo "== $$log"; cat $(CI_DIR)/$$log.log; done; \
 	  exit $$failed
 
 # Hand-off views of the routed layout

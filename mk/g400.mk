@@ -277,3 +277,16 @@ g400-signoff: g400-builds
 	  || touch $(DMC_BUILD)/g400_signoff.failed
 	$(MAKE) g400-checks || touch $(DMC_BUILD)/g400_signoff.failed
 	test ! -e $(DMC_BUILD)/g400_signoff.failed
+
+# Checks of the placed layout of 2.0, as CI runs them on 1.0's
+.PHONY: g400-check-placed g400-early g400-eqcheck-placed
+g400-check-placed: $(G400_RESULTS)/3_place.def $(G400_RESULTS)/2_floorplan.def
+	$(MAKE) eco-check-floorplan ECO_PLACED_DEF=$(G400_RESULTS)/3_place.def ECO_FLOORPLAN_DEF=$(G400_RESULTS)/2_floorplan.def
+
+g400-early: $(G400_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) --early $(G400_RESULTS)/3_place.def --out $(DMC_BUILD)/signoff/g400_early
+
+# Placed netlist of 2.0 against its synthesized netlist, and that against the RTL
+g400-eqcheck-placed: $(G400_RESULTS)/3_place.def
+	$(MAKE) eqcheck NETLIST=$(G400_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/g400_placed SYNTH_DIR=$(G400_SYNTH_DIR) \
+	  RTL_FILES="$(G400_FILES)" SYNTH_SDC=$(G400_FUNC_SDC)
