@@ -20,8 +20,10 @@ release 1.2, by working each change through a full and an empty skid buffer
 with the ready falling at each edge, the pick's pipeline with a request
 arriving, becoming ready or a refresh falling due at each edge, bank timing
 at the first cycle after a command, and a reset of one domain alone, and
-added S1 to S14. Their fixes are in the plan, since the grade's RTL is not yet
-written. Each row gives the
+added S1 to S14. Their fixes are in the plan and in the RTL of release 2.0.
+On 2.0 every S case but ``test=stream`` passes at 10 and 12.5 ns, and each
+fails on a scratch copy with one fault planted in the changed logic (``make g400-case-faults``,
+recorded in ``runs/release_2_0.rst``). Each row gives the
 failing case, its severity, the fix that the specification or the plan now
 carries and the test or run that covers it. The test names
 are the bench runs (``+test=NAME``) and the project's scripts.

@@ -944,3 +944,84 @@ Each rule of the interface specification (Ordering) is kept as follows:
 A request accepted in cycle a can then have its first command in a+5, one
 cycle later than now, and the oldest ready request's first burst keeps its
 bound of 32 cycles after its ACT.
+
+Release 2.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the patch ``eco/release_2_0.patch``, applied to a copy of the
+sources after the patches of 1.1 and 1.2 and the grade's bench patch. It holds
+the RTL changes above and the rules of the interface specification that they
+move. The patch touches no file of the bench, and ``make g400-patch-check``
+refuses one that does. Three points differ from the proposal, and one
+target of the review is not met:
+
+* ``test=stream`` still fails. With the lanes at 0.98 of the core period, a
+  lane word reaches the core one cycle after the word before it at the start
+  of a stream, and the port pauses once between words 1 and 2. The pause
+  comes before the port, so the registered take and the credit of six do
+  not remove it. A one-cycle wait in the skid buffer for a word that reaches
+  an empty port passed the case, at one more cycle of read return (10.2
+  against the limit of 12). It also moved each read's ACT by two cycles
+  against the refresh grid, so that in ``test=fault +seed=8`` a refresh fell
+  between the ACT that carried the planted row fault and the read's first
+  burst, and the read returned clean data where the bench looks for an
+  uncorrectable one. The specification allows that refresh, but the run is
+  one of sign-off's, so the wait was taken out again. The specification does
+  not ask for an unbroken stream, so the case is listed as a miss
+  (``signoff/pending``), and the read return stays at 9.2 cycles.
+* The oldest flags leave out only the entry freed in the current cycle, not
+  every entry in progress. With every entry in progress left out, a write
+  became oldest two cycles after the other read's first burst and the
+  younger read could never open its row first (``test=order``).
+* Only ``act_go`` needs a second registered form. For a first burst in
+  flight the second form of ``rd_first_go`` and ``wr_first_go`` is always 0,
+  so it is a gate on the grant's kind, and ``entry_go`` is the same in both.
+* A write becomes eligible in the same cycle as on 1.2. The write-data port
+  loads the current request's slot and block from the arrival queue when the
+  last word of the request before leaves the input register, so no cycle is
+  added between a word's accept and its slot.
+
+The first refresh after a ``CTRL.LOAD`` that changes ``t_refi`` falls due at
+the new interval from the first cycle that holds the new value, unless the
+running interval ends sooner. The interface specification states the rule,
+and the refresh unit bench checks it to the cycle.
+
+.. list-table:: Cost of the changes, synthesis at 10 ns
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 at 10 ns
+     - Release 2.0
+   * - Cells after synthesis
+     - 31,270
+     - 30,872
+   * - Registers
+     - 7,376
+     - 7,518
+   * - Read return, worst of the bench at 10 ns
+     - 9.20 cycles
+     - 9.20 cycles
+   * - Request to first command on the PHY pins
+     - 4 edges
+     - 5 edges
+   * - Row-hit throughput (``request_cycles``)
+     - 8.00
+     - 8.00
+
+The registers grew by 142 against the 140 of the estimate. Synthesis maps the
+two-stage pick into fewer cells than the single one.
+
+RTL freeze of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of 2.0 was synthesized at 10 ns and placed on the floorplan of 1.2
+with the flow's fixes for the grade (``make g400-grt``). At global routing,
+with wires estimated from it, every class of the worst-path record met setup
+at the slow corner and hold at the fast corner in both modes, and the flow's
+own worst setup was +0.24 ns. The record of that run is in
+``runs/release_2_0.rst``. The RTL of 2.0 is frozen at commit ``a628ea3``,
+whose patch holds it. From here on, an RTL change of 2.0 needs a reason from a
+report, a review or a failing test. One change followed, with its reason: the
+one-cycle wait of the read-data port was taken out, since ``test=fault
++seed=8`` failed with it (see the first point above). The layout and
+sign-off of 2.0 read the RTL without it.

@@ -467,3 +467,22 @@ specification's rules, and no case found a fault against them.
 The cases of rows S1 to S14 were each written against the specification and
 run on 1.2; apart from ``test=stream``, which fails there, none was run on a
 broken copy of the RTL to see it fail.
+
+The grade's bench on release 2.0
+--------------------------------
+
+* ``test=reset_transfer`` fails at 12.5 ns on 2.0 with the seed of the design
+  description (10): "rst_apb_n 75 ns into CTRL.CLEAR: the clear is not made,
+  although an earlier pulse found it made". Over seeds 1 to 12 at 12.5 ns,
+  release 1.2 fails the same check with seeds 3, 4 and 7, and 2.0 with seeds
+  5, 6, 9 and 10, always at the pulse 75 ns into the transfer. At 10 ns, the
+  grade's period, it passes. The check expects a clear that an earlier APB
+  reset found made to stay made for a later one. At that phase the clear was
+  found made after an earlier pulse and not after the 75 ns pulse; the cause
+  in the register handshake, which 2.0 does not change, was not traced
+  further. The moved cycles of 2.0 bring the design description's seed onto
+  that phase. The finding stays open, with the 12.5 ns run of 2.0 failing.
+* The bench's own faults of release 1.0 (``tb/bench.mk``) for the row event
+  (``tras_row_event`` and the survivor ``row_event6``) edit a line of the
+  scheduler that 2.0 no longer has, so on the copy of 2.0 their scripts would
+  change nothing and their rules fail. They run only on 1.0's RTL.
