@@ -27,7 +27,7 @@ help:
 	@echo "make route        flow through detailed routing, fill and GDS"
 	@echo "make handoff      hand-off GDS, LEF, Liberty, netlist, SPEF and SDC, with the view check"
 	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
-	@echo "make signoff      whole sign-off of releases 1.0, 1.1 and 1.2 and the own checks on each layout"
+	@echo "make signoff      whole sign-off of releases 1.0, 1.1, 1.2 and 2.0 and the own checks on each layout"
 	@echo "make eco-route    release 1.1: the change on the routed layout of 1.0"
 	@echo "make eco-bench    release 1.1: lock, design, bench, coverage and mutants of the patched copy"
 	@echo "make eco-handoff  release 1.1: hand-off views"
@@ -170,10 +170,12 @@ $(VIEWS_DIR)/dmc_%.spef: $(VIEWS_DIR)/dmc_%.lib
 .PHONY: bad-inputs
 bad-inputs: check-bad-inputs check-views-bad
 
-# Whole sign-off of releases 1.0, 1.1 and 1.2, with the own checks on each
-# layout. Sign-off runs one release at a time, with the own checks of the
-# next release beside it; the builds of 1.1 and 1.2 run beside the own checks
-# of 1.0. SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
+# Whole sign-off of releases 1.0, 1.1, 1.2 and 2.0, with the own checks on
+# each layout. Sign-off runs one release at a time, with the own checks of the
+# next release beside it. The builds of 1.1 and 1.2, which start from the
+# layout of 1.0, and the build of 2.0, which needs none of it, run beside the
+# own checks of 1.0, once the copies of the sources that they share are made. SIGNOFF_ARGS=--record writes the runs' figures into
+# runs/signoff.csv.
 SIDE_DIR = $(DMC_BUILD)/side
 SIGNOFF_FAILED = $(DMC_BUILD)/signoff.failed
 
@@ -190,14 +192,18 @@ endef
 signoff: route handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p $(SIDE_DIR)
-	@echo "signoff: builds of releases 1.1 and 1.2 beside the own checks of 1.0, log in $(SIDE_DIR)/checks-1.0.log"
+	$(MAKE) g400-src
+	@echo "signoff: builds of releases 1.1, 1.2 and 2.0 beside the own checks of 1.0, logs in $(SIDE_DIR)"
 	$(MAKE) checks-1.0 > $(SIDE_DIR)/checks-1.0.log 2>&1 & side=$$!; \
+	  $(MAKE) g400-builds > $(SIDE_DIR)/g400-builds.log 2>&1 & grade=$$!; \
 	  $(MAKE) eco-builds eco2-builds || touch $(SIGNOFF_FAILED); \
+	  wait $$grade || { echo "signoff: the build of 2.0 failed"; tail -30 $(SIDE_DIR)/g400-builds.log; touch $(SIGNOFF_FAILED); }; \
 	  wait $$side || { echo "signoff: the own checks of 1.0 failed"; touch $(SIGNOFF_FAILED); }; \
 	  cat $(SIDE_DIR)/checks-1.0.log
 	$(call SIGNOFF_BESIDE,dmc,$(DMC_BUILD)/signoff.log,eco-checks)
 	$(call SIGNOFF_BESIDE,dmc_eco1,$(DMC_BUILD)/eco1_signoff.log,eco2-checks)
-	set -o pipefail; $(SIGNOFF) run signoff/dmc_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/eco2_signoff.log \
+	$(call SIGNOFF_BESIDE,dmc_eco2,$(DMC_BUILD)/eco2_signoff.log,g400-checks)
+	set -o pipefail; $(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/g400_signoff.log \
 	  || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
