@@ -148,6 +148,11 @@ CHECKS_WORKLOAD = $(CHECKS_GATE_SIM) -Itb $(CHECKS_NETLIST) $(CHECKS_BENCH_FILES
 CHECKS_POWER_DIR = $(CHECKS_DIR)/power
 CHECKS_ACCEPT_BENCH_FAIL ?= 0
 
+# The simulator stops at the last event before a window's end, which at a
+# core period of 10 ns can lie up to 1.7 ns before it. A grade gives its own
+# tolerance; 1 ns holds at 12.5 ns.
+CHECKS_WINDOW_TOLERANCE_PS ?= 1000
+
 check-activity: $(CHECKS_POWER_DIR)/load.saif
 
 $(CHECKS_POWER_DIR)/windows.txt: $(CHECKS_NETLIST) $$(CHECKS_BENCH_FILES)
@@ -184,7 +189,7 @@ define CHECKS_WINDOW_RUN
     --activity-from $$start -timeout $$end --status $(CHECKS_POWER_DIR)/$(1).status --status-ended \
     > $(CHECKS_POWER_DIR)/$(1).log 2>&1 || status=$$?; \
   stopped=$$(awk '$$1 == "timeout" { print $$2 }' $(CHECKS_POWER_DIR)/$(1).status); \
-  test -n "$$stopped" && test $$((end - stopped)) -lt 1000 \
+  test -n "$$stopped" && test $$((end - stopped)) -lt $(CHECKS_WINDOW_TOLERANCE_PS) \
     || { echo "activity: the $(1) run ended before $$end ps (status $$status)"; tail -5 $(CHECKS_POWER_DIR)/$(1).log; exit 1; }
 @mv $(CHECKS_POWER_DIR)/$(1).saif.tmp $(CHECKS_POWER_DIR)/$(1).saif
 @echo "activity: $(1) window written to $(CHECKS_POWER_DIR)/$(1).saif"
