@@ -2,6 +2,9 @@
 
 set ratio_limit_pct 15.0
 set window_tolerance_ns 1.0
+if {[info exists ::env(CHECK_WINDOW_TOLERANCE_PS)]} {
+  set window_tolerance_ns [expr {$::env(CHECK_WINDOW_TOLERANCE_PS) / 1000.0}]
+}
 
 # Check the inputs
 foreach variable {CHECK_CORNER CHECK_LIBS CHECK_SDC CHECK_SCOPE CHECK_IDLE_ACTIVITY CHECK_IDLE_WINDOW CHECK_LOAD_ACTIVITY CHECK_LOAD_WINDOW} {
