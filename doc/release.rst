@@ -3,10 +3,65 @@ Releases
 
 Duffeyra-DMC is the address-protected DDR2 command and data path in sky130hd
 at 80 MHz, one flat block of 2248.895 by 1506.005 um with six SRAM macros,
-five clock domains and nine scan chains. Release 1.2 is current. Releases
+five clock domains and nine scan chains. Release 1.2 is current, and release
+2.0 at 100 MHz is routed but not yet released. Releases
 1.0 and 1.1 stay buildable: ``make signoff`` rebuilds 1.0 from the frozen RTL
 and scripts, makes 1.1 on its routed database and 1.2 on the routed database
 of 1.1, and signs off all three, each with its own configuration.
+
+Release 2.0, the DDR2-400 grade (not yet released)
+--------------------------------------------------
+
+Release 2.0 runs ``core_clk`` and the lane clocks at 10 ns (400 MT/s) in a new
+layout in the slot of release 1.2. Its RTL is ``eco/release_2_0.patch``, applied
+after the patches of 1.1 and 1.2 and the grade's bench patch, frozen at commit
+``a628ea3`` with one later change at ``61e8689``. It is routed, and sign-off
+passed every check of ``signoff/dmc400.toml`` on the build of commit
+``0c240ab`` but the record, whose row was then written. It is not a release
+yet: the release run, which plants the own checks' faults in its layout, and
+``make signoff`` of all four releases in a clean clone have not been run.
+
+.. list-table:: Changes of 2.0 and what they cost
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Measured cost
+   * - Read-data port: registered take, two output registers in turn, a
+       select copy for each byte, credit of six
+     - ``host_rd_ready`` missed by 1.55 ns on 1.2 at 10 ns; it now reaches
+       14 flops and keeps 0.77 ns at global routing
+     - 90 flops; the capture one edge and the counters two edges after a
+       take; no cycle on the read return (9.20 cycles)
+   * - Write-data port: registered valid and last flag
+     - ``host_wr_valid`` missed by 1.13 ns; it now reaches one flop
+     - ``host_wr_ready`` 1 every other cycle while the host holds back the
+       last word owed; ``WR_LAST`` one cycle later; no cycle to a write's
+       eligibility
+   * - Two-stage pick, two-form ``act_go``, early refresh flag
+     - the pick missed by 1.15 ns; it keeps 1.07 ns at global routing
+     - the first command five edges after a request instead of four; row-hit
+       throughput 8.00 cycles as before
+   * - All changes together
+     - the three above
+     - registers 7,376 to 7,518 (+142); synthesized cells 31,270 to 30,747
+       at 10 ns; 37,550 placed cells against 1.2's 39,112; standard-cell power
+       41.5 mW at full load and 4.8 mW idle at 100 MHz (11.5%)
+
+The figures against the targets are in the README and in
+``runs/release_2_0.rst``. The pins and obstructions of the LEF of 2.0 equal
+1.2's; only the pins' antenna figures differ, since the routing is new.
+
+Open items of 2.0: ``test=stream`` of the grade's bench fails by one pause at
+a stream's start (``signoff/pending``), ``test=reset_transfer +seed=10`` fails
+at 12.5 ns, two control mutants (clock-gate enables stuck open) survive, and
+three faults of the changed logic are seen by unit benches alone.
+
+Known limits of 2.0, beside those of 1.2: at 100 MHz the reset copy of the
+timing registers is short of tRFC, so during initialization software must
+leave 200 ns after a REF sent from ``CMD`` before ``CTRL.LOAD`` (integration
+notes, Timing values for DDR2-400). The first refresh after a ``CTRL.LOAD``
+that changes ``t_refi`` falls due as the interface specification now states.
 
 Release 1.2
 -----------

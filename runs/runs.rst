@@ -372,6 +372,24 @@ Hold is at the fast corner.
      - 2 (10,909)
      - not run
      - 39,364 / 48.5%
+   * - 56_r20_frozen
+     - release 2.0 at commit ``a628ea3`` (the RTL freeze), with the grade's
+       flow fixes and the spare groups (``release_2_0.rst``)
+     - global route
+     - +0.24
+     - fast +0.10 (worst path record)
+     - 2 (first pass not kept)
+     - not run
+     - 37,839
+   * - 57_r20
+     - release 2.0 without the read-data port's wait, routed to GDS; the
+       layout of the release (``release_2_0.rst``)
+     - GDS
+     - +0.40 at global route, +0.42 after routing / 0
+     - fast +0.065 at global route (worst path record)
+     - 2 (10,218); router 0 violations
+     - see ``signoff.rst``
+     - 37,465 at global route, 37,550 routed
 
 Placement-only trials (runs 03 to 11, 13, 14, 16 to 21 and 25 to 27, and
 seeds of 22, 24 and 29) are not listed; their logs showed no change worth a
@@ -395,3 +413,5 @@ Records
   failed on the way.
 * ``speed_grade_400.rst``: release 1.2 at 10 ns, as routed and as a trial
   layout, and the flow's hold reading against sign-off's.
+* ``release_2_0.rst``: release 2.0 from its patch to its routed layout, with
+  the review cases on broken copies, the flow's fixes and the RTL freeze.
