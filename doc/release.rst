@@ -17,7 +17,8 @@ layout in the slot of release 1.2. Its RTL is ``eco/release_2_0.patch``, applied
 after the patches of 1.1 and 1.2 and the grade's bench patch, frozen at commit
 ``a628ea3`` with one later change at ``61e8689``. It is routed, and sign-off
 passed every check of ``signoff/dmc400.toml`` on the build of commit
-``0c240ab`` but the record, whose row was then written. It is not a release
+``0c240ab`` but the record, whose row a second run then wrote, ending with
+SIGNOFF PASS dmc400. It is not a release
 yet: the release run, which plants the own checks' faults in its layout, and
 ``make signoff`` of all four releases in a clean clone have not been run.
 

@@ -470,3 +470,54 @@ and ended with exit status 0:
 Each of the three passed ``lock``, ``rebuilt`` (6 of 6, the committed views
 equal the rebuilt ones) and ``record`` (20 of 20), and 1.1 and 1.2 passed
 ``frozen``. Every own check passed on all three layouts.
+
+Release 2.0
+-----------
+
+``signoff run signoff/dmc400.toml`` on the routed layout of release 2.0,
+built from commit ``0c240ab``, passed every check but ``record``, which found
+no row for the configuration in ``runs/signoff.csv``. A second run on the same
+build with ``--record`` (commit ``a99a6c2``, whose later changes touch only
+the own checks) wrote the 18 figures and gave, in 47 minutes at ten threads:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 5 s
+   PASS  lock         3 of 3 items passed, 6 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  design       14 of 14 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  crossings    12 of 12 items passed, 111 s
+   PASS  frozen       6 of 6 items passed, 330 s
+   PASS  antenna      1 of 1 items passed, 401 s
+   PASS  placement    4 of 4 items passed, 579 s
+   PASS  equiv        6 of 6 items passed, 631 s
+   PASS  lvs          10 of 10 items passed, 1101 s
+   PASS  grid         7 of 7 items passed, 1305 s
+   PASS  routing      6 of 6 items passed, 1407 s
+   PASS  drc          3 of 3 items passed, 1954 s
+   PASS  bench        20 of 20 items passed, 1963 s
+   PASS  parasitics   3 of 3 items passed, 1988 s
+   PASS  electrical   19 of 19 items passed, 1989 s
+   PASS  corners      12 of 12 items passed, 1989 s
+   PASS  slack        45 of 45 items passed, 1989 s
+   PASS  power        8 of 8 items passed, 2016 s
+   PASS  macros       7 of 7 items passed, 2019 s
+   PASS  coverage     3 of 3 items passed, 2042 s
+   PASS  gatesim      24 of 24 items passed, 2062 s
+   PASS  rtl          7 of 7 items passed, 2099 s
+   PASS  ir           2 of 2 items passed, 2114 s
+   PASS  clocks       22 of 22 items passed, 2201 s
+   PASS  constrained  19 of 19 items passed, 2202 s
+   PASS  sdc          25 of 25 items passed, 2202 s
+   PASS  exceptions   3 of 3 items passed, 2202 s
+   PASS  mutants      2 of 2 items passed, 2492 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       8 faults are planted only at a release; no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmc400: 31 passed; not applicable: levels, faults, record
+
+These are not release runs: no own check's fault was planted in the layout of
+2.0, and ``make signoff`` of all four releases has not been run in a clean
+clone.
