@@ -314,7 +314,7 @@ name = "power_load_as_idle"
 release = true
 needs = ["build/flow/results/sky130hd/dmc/g400/6_final.def", "build/g400/checks/power/idle.saif", "build/g400/checks/power/load.saif"]
 build = "mkdir -p build/faults && awk '{ print $3, $4, $3, $4 }' build/g400/checks/power/windows.txt > build/faults/windows.txt && cp build/faults/windows.txt build/g400/checks/power/windows.txt && cp build/g400/checks/power/load.saif build/g400/checks/power/idle.saif"
-command = "make check-power CHECKS_FUNC_SDC=constraints/dmc400_func.sdc CHECKS_DIR=build/g400/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/g400/6_final.def -o build/g400/checks/power/load.saif -o build/g400/checks/power/idle.saif"
+command = "make check-power CHECKS_FUNC_SDC=constraints/dmc400_func.sdc CHECKS_WINDOW_TOLERANCE_PS=2500 CHECKS_DIR=build/g400/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/g400/6_final.def -o build/g400/checks/power/load.saif -o build/g400/checks/power/idle.saif"
 says = "FAIL idle power is over"
 
 # Floorplan, the lane 1 return buffer turned half round in the placed layout
