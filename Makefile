@@ -122,26 +122,31 @@ early: $(FLOW_RESULTS)/3_place.def
 eqcheck-placed: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/placed
 
-.PHONY: ci ci-benches
-ci: check-codes ci-benches eco-unit eco2-unit g400-unit g400-patch-check-bad-input synth place check-floorplan early \
-  eqcheck-placed g400-place g400-check-placed g400-early g400-eqcheck-placed
+.PHONY: ci ci-jobs bench-ci
+ci: check-codes g400-patch-check-bad-input ci-jobs
 	@echo "ci: done"
 
-# The benches of 1.0 and of release 2.0 run side by side, each on a share of
-# the threads, after the copies are made. Release 1.2's bench is left to make
-# signoff, since 1.2 is frozen and its copy changes only with its patch.
-CI_BENCH_THREADS ?= 7
+# Two jobs side by side, after the copies of 2.0 are made: the bench of 2.0
+# on seven threads, and beside it the bench of 1.0 on four, then the flows of
+# 1.0 and 2.0 through placement on eight and the unit benches. Coverage and
+# mutants of 1.0, whose RTL and bench are frozen, and the benches of 1.1 and
+# 1.2 are left to make signoff.
 CI_DIR = $(DMC_BUILD)/ci
+CI_FLOW = synth place check-floorplan early eqcheck-placed g400-place g400-check-placed g400-early g400-eqcheck-placed
 
-ci-benches: $$(G400_DESIGN)
+bench-ci:
+	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS) --only lock,design,bench --out $(DMC_BUILD)/signoff/bench_ci
+
+ci-jobs: $$(G400_DESIGN)
 	@mkdir -p $(CI_DIR)
-	@echo "ci-benches: bench and g400-bench-ci side by side, logs in $(CI_DIR)"
+	@echo "ci-jobs: g400-bench-ci beside bench-ci, the flows and the unit benches, logs in $(CI_DIR)"
 	@failed=0; \
-	  $(MAKE) bench THREADS=$(CI_BENCH_THREADS) > $(CI_DIR)/bench.log 2>&1 & bench=$$!; \
-	  $(MAKE) g400-bench-ci THREADS=$(CI_BENCH_THREADS) > $(CI_DIR)/g400-bench-ci.log 2>&1 & g400=$$!; \
-	  wait $$bench || { echo "ci-benches: bench failed"; failed=1; }; \
-	  wait $$g400 || { echo "ci-benches: g400-bench-ci failed"; failed=1; }; \
-	  for log in bench g400-bench-ci; do echo "== $$log"; cat $(CI_DIR)/$$log.log; done; \
+	  $(MAKE) g400-bench-ci THREADS=7 > $(CI_DIR)/g400-bench-ci.log 2>&1 & g400=$$!; \
+	  { $(MAKE) bench-ci THREADS=4 && $(MAKE) $(CI_FLOW) THREADS=8 && $(MAKE) eco-unit eco2-unit g400-unit; } \
+	    > $(CI_DIR)/flows.log 2>&1 & flows=$$!; \
+	  wait $$g400 || { echo "ci-jobs: g400-bench-ci failed"; failed=1; }; \
+	  wait $$flows || { echo "ci-jobs: bench-ci, the flows or the unit benches failed"; failed=1; }; \
+	  for log in g400-bench-ci flows; do echo "== $$log"; cat $(CI_DIR)/$$log.log; done; \
 	  exit $$failed
 
 # Hand-off views of the routed layout
