@@ -476,12 +476,40 @@ The grade's bench on release 2.0
   although an earlier pulse found it made". Over seeds 1 to 12 at 12.5 ns,
   release 1.2 fails the same check with seeds 3, 4 and 7, and 2.0 with seeds
   5, 6, 9 and 10, always at the pulse 75 ns into the transfer. At 10 ns, the
-  grade's period, it passes. The check expects a clear that an earlier APB
-  reset found made to stay made for a later one. At that phase the clear was
-  found made after an earlier pulse and not after the 75 ns pulse; the cause
-  in the register handshake, which 2.0 does not change, was not traced
-  further. The moved cycles of 2.0 bring the design description's seed onto
-  that phase. The finding stays open, with the 12.5 ns run of 2.0 failing.
+  grade's period, every seed passes on both.
+
+  The cause is the bench's expectation, not the RTL. A clear is made at the
+  fourth core edge after the APB side raises its request, and ``rst_apb_n``
+  resets the core end of the handshake at once, so a clear whose edge has not
+  come is dropped, as the specification's rule for ``CTRL.CLEAR`` and
+  ``rst_apb_n`` says. At 12.5 ns, 100 ns holds five APB and eight core cycles,
+  so that edge lies 68.0, 70.5, 73.0, 75.5 or 78.0 ns after ``apb_psel``
+  rises, whichever phase the traffic before the step leaves. The sweep steps
+  by 5 ns and expects the clear, once found made, to be made at every later
+  step, which holds only with one phase throughout. A step at 70 ns on the
+  68.0 ns phase followed by one at 75 ns on the 78.0 ns phase fails. The
+  specification gives no fixed delay for a register access (the clocks are
+  asynchronous), so the check asks for more than it does. At 10 ns an APB
+  cycle is two core cycles, the phase never moves and the edge is at
+  61.7 ns. A trace of every pulse on seeds 1 to 12 (408 pulses on 2.0 and 360
+  on 1.2 at 12.5 ns, scratch copies with ``$display`` lines) found each one
+  made exactly when the clear's edge came before ``rst_apb_n`` fell. In a
+  scratch copy of the bench whose sweep starts each write on a grid of five
+  APB cycles, as its capture sweep already does, every seed passed at both
+  periods on 2.0. The locked bench is unchanged and the 12.5 ns run of 2.0
+  stays failing. Release 1.0's bench has no such sweep and passes seeds 1 to
+  12 at 12.5 ns.
+
+  Two weaknesses came out of the trace. A copy whose core end of the
+  handshake is not reset by ``rst_apb_n`` (which breaks the rule that a clear
+  not yet made is never made) passed every seed at 10 ns: neither sweep pins
+  the edge where not made turns into made, and a check at the ports would
+  need the specification to state the clear's delay. And ``rst_apb_n``
+  clears the core end's state asynchronously, which feeds the data inputs of
+  counters and capture registers that only ``rst_core_n`` resets. A fall of
+  ``rst_apb_n`` within their setup window before the clear's edge could leave
+  part of them cleared in silicon. The simulator has no delays, so this was
+  neither simulated nor timed. It is listed in the release notes.
 * The bench's own faults of release 1.0 (``tb/bench.mk``) for the row event
   (``tras_row_event`` and the survivor ``row_event6``) edit a line of the
   scheduler that 2.0 no longer has, so on the copy of 2.0 their scripts would
