@@ -27,6 +27,7 @@ help:
 	@echo "make route        flow through detailed routing, fill and GDS"
 	@echo "make handoff      hand-off GDS, LEF, Liberty, netlist, SPEF and SDC, with the view check"
 	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
+	@echo "make gate-idle    clock gates closed in the idle window on 1.0 and 2.0, failing on each surviving gate mutant"
 	@echo "make signoff      whole sign-off of releases 1.0, 1.1, 1.2 and 2.0 and the own checks on each layout"
 	@echo "make eco-route    release 1.1: the change on the routed layout of 1.0"
 	@echo "make eco-bench    release 1.1: lock, design, bench, coverage and mutants of the patched copy"
@@ -142,7 +143,7 @@ ci-jobs: $$(G400_DESIGN)
 	@echo "ci-jobs: g400-bench-ci beside bench-ci, the flows and the unit benches, logs in $(CI_DIR)"
 	@failed=0; \
 	  $(MAKE) g400-bench-ci THREADS=7 > $(CI_DIR)/g400-bench-ci.log 2>&1 & g400=$$!; \
-	  { $(MAKE) bench-ci THREADS=4 && $(MAKE) $(CI_FLOW) THREADS=8 && $(MAKE) eco-unit eco2-unit g400-unit; } \
+	  { $(MAKE) bench-ci THREADS=4 && $(MAKE) $(CI_FLOW) THREADS=8 && $(MAKE) eco-unit eco2-unit g400-unit && $(MAKE) gate-idle THREADS=4; } \
 	    > $(CI_DIR)/flows.log 2>&1 & flows=$$!; \
 	  wait $$g400 || { echo "ci-jobs: g400-bench-ci failed"; failed=1; }; \
 	  wait $$flows || { echo "ci-jobs: bench-ci, the flows or the unit benches failed"; failed=1; }; \
@@ -226,3 +227,4 @@ include mk/g400.mk
 include mk/g400_bench.mk
 include mk/g400_faults.mk
 include mk/g400_unit.mk
+include mk/gate_idle.mk

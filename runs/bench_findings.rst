@@ -468,6 +468,52 @@ The cases of rows S1 to S14 were each written against the specification and
 run on 1.2; apart from ``test=stream``, which fails there, none was run on a
 broken copy of the RTL to see it fail.
 
+Clock gates in the idle window
+------------------------------
+
+Sign-off's mutants leave clock-gate enables stuck open as survivors on every
+release: ``|bank_busy`` in the scheduler's ``wake`` and ``|valid_q`` in the
+queue flags' enable on 1.0 and 2.0, and ``read_en_next`` in the write path's
+enable on 1.0. The locked bench looks only at the ports, so ``make
+gate-idle`` checks them from inside. A wrapper holds the bench's top
+unchanged and, through the idle window of ``test=workload +seed=1``, samples
+the block's seven registered gate enables at every core edge. While the block
+is idle only the refresh timer runs, and it wakes the scheduler alone, so the
+scheduler's gate may open only in spans of at most t_rfc + t_rp + 4 edges and
+in no more spans than the window holds REF commands (one more for each end of
+the window that cuts a span), and the other six gates must stay closed.
+
+.. list-table:: make gate-idle, idle window of 1,579 core edges with 5 REF (t_rfc 16, t_rp 2)
+   :header-rows: 1
+
+   * - Copy
+     - Scheduler's gate low
+     - Gate that fails
+     - Result
+   * - 1.0 (12.5 ns) and 2.0 (10 ns)
+     - 94.62% of edges, 5 spans of 17 edges
+     - none, the other six low on every edge
+     - GATE IDLE PASS
+   * - ``|bank_busy`` stuck at 1, 1.0 and 2.0
+     - 0%
+     - scheduler's, one span of 1,579 edges
+     - GATE IDLE FAIL
+   * - ``|valid_q`` stuck at 1, 1.0 and 2.0
+     - 94.62%
+     - queue flags', open on every edge
+     - GATE IDLE FAIL
+   * - ``read_en_next`` stuck at 1, 1.0
+     - 94.62%
+     - write path's, open on every edge
+     - GATE IDLE FAIL
+
+The rule takes about four minutes on four threads (C++ built without
+optimization, since 2.0's bench compiles to one 13 MB file) and runs in CI.
+It does not count towards sign-off's mutant bars, which use the locked bench
+alone, so those mutants stay survivors there. It was not run with other
+seeds or timing sets, in capture mode, with a PRE all inside the window, or
+on a gate held open a few edges too long.
+
 The grade's bench on release 2.0
 --------------------------------
 
