@@ -3,24 +3,32 @@ Releases
 
 Duffeyra-DMC is the address-protected DDR2 command and data path in sky130hd
 at 80 MHz, one flat block of 2248.895 by 1506.005 um with six SRAM macros,
-five clock domains and nine scan chains. Release 1.2 is current, and release
-2.0 at 100 MHz is routed but not yet released. Releases
-1.0 and 1.1 stay buildable: ``make signoff`` rebuilds 1.0 from the frozen RTL
-and scripts, makes 1.1 on its routed database and 1.2 on the routed database
-of 1.1, and signs off all three, each with its own configuration.
+five clock domains and nine scan chains. Releases 1.2 at 80 MHz and 2.0, the
+DDR2-400 grade at 100 MHz, are current and signed off. Releases 1.0 and 1.1
+stay buildable: ``make signoff`` rebuilds 1.0 from the frozen RTL and
+scripts, makes 1.1 on its routed database and 1.2 on the routed database of
+1.1, builds 2.0 from its own netlist in the slot of 1.2, and signs off all
+four, each with its own configuration.
 
-Release 2.0, the DDR2-400 grade (not yet released)
---------------------------------------------------
+Release 2.0, the DDR2-400 grade
+-------------------------------
 
 Release 2.0 runs ``core_clk`` and the lane clocks at 10 ns (400 MT/s) in a new
 layout in the slot of release 1.2. Its RTL is ``eco/release_2_0.patch``, applied
 after the patches of 1.1 and 1.2 and the grade's bench patch, frozen at commit
-``a628ea3`` with one later change at ``61e8689``. It is routed, and sign-off
-passed every check of ``signoff/dmc400.toml`` on the build of commit
-``0c240ab`` but the record, whose row a second run then wrote, ending with
-SIGNOFF PASS dmc400. It is not a release
-yet: the release run, which plants the own checks' faults in its layout, and
-``make signoff`` of all four releases in a clean clone have not been run.
+``a628ea3`` with one later change at ``61e8689``. The release is the routed
+layout built from commit ``7fd0ead``, and it is signed off. In a clean clone
+where the lock is compared, ``make signoff THREADS=8`` rebuilt all four
+releases from the committed files and signed off each with its own
+configuration, SIGNOFF PASS four times with the record check comparing every
+figure, and every own check passed on each layout (182 minutes, beside
+other work). The release run on that build (``signoff run signoff/dmc400.toml
+-j 8 --release``, commit ``51b0242``, whose later changes from ``7fd0ead`` touch
+the idle power fault's command, CI, the gate check and documents) ended with
+SIGNOFF PASS dmc400, 33 checks passed, in 42 minutes: ``frozen``
+against the routed layout of 1.2, the lock compared, the six committed views
+equal to the rebuilt ones, each of the eight own checks' faults caught on the
+layout of 2.0 and the record within its bounds (``runs/signoff.rst``).
 
 .. list-table:: Changes of 2.0 and what they cost
    :header-rows: 1
@@ -49,20 +57,120 @@ yet: the release run, which plants the own checks' faults in its layout, and
        at 10 ns; 37,550 placed cells against 1.2's 39,112; standard-cell power
        41.5 mW at full load and 4.8 mW idle at 100 MHz (11.5%)
 
-The figures against the targets are in the README and in
-``runs/release_2_0.rst``. The pins and obstructions of the LEF of 2.0 equal
-1.2's; only the pins' antenna figures differ, since the routing is new.
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Open items of 2.0: ``test=stream`` of the grade's bench fails by one pause at
-a stream's start (``signoff/pending``), ``test=reset_transfer +seed=10`` fails
-at 12.5 ns, two control mutants (clock-gate enables stuck open) survive, and
-three faults of the changed logic are seen by unit benches alone.
+Sign-off's figures are from the release run, the own checks' from ``make
+signoff`` in the same clone (``make g400-checks``), and the read return from
+the grade's bench on the RTL of 2.0 (``runs/release_2_0.rst``). The column of
+1.2 repeats its release figures at 12.5 ns.
+
+.. list-table:: Targets against release 2.0 at 10 ns
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.0
+     - Release 1.2
+   * - Setup slack, functional mode
+     - 0 ns
+     - +0.410 ns (ss), +1.685 ns (tt), +2.207 ns (ff)
+     - +0.955 ns (ss)
+   * - Setup slack, shift mode
+     - 0 ns
+     - +18.141 ns (ss)
+     - +18.278 ns
+   * - Hold slack, both modes
+     - 0 ns at every corner
+     - +0.086 ns (functional, ff), +0.115 ns (shift, ff)
+     - +0.084 ns, +0.107 ns
+   * - ``core_clk`` insertion delay and skew
+     - 3.5 ns and 0.6 ns
+     - 2.873 ns and 0.299 ns (ss, own script), sign-off's clock skew 0.283 ns
+     - 3.006 ns and 0.313 ns
+   * - Lane clock insertion delay and skew
+     - 3.0 ns and 0.5 ns
+     - 1.156 to 1.301 ns, at most 0.014 ns (ss)
+     - 1.314 ns and 0.017 ns
+   * - Gray pointer buses, delay and bit-to-bit skew
+     - 6.0 ns and 1.0 ns
+     - 1.501 ns and 0.301 ns (ss)
+     - 1.404 ns and 0.185 ns
+   * - SRAM input slew
+     - 0.5 ns (slew plan)
+     - 0.321 ns (ss), 0.159 ns (ff)
+     - 0.326 ns, 0.134 ns
+   * - Idle standard-cell power
+     - 15% of full load
+     - 11.50% (4.768 of 41.455 mW, tt)
+     - 12.68%
+   * - Static IR drop
+     - 3% per rail
+     - 0.207% (``VDD``, 3.73 mV)
+     - 0.165%
+   * - Read return, lanes at 0.98, 1.00 and 1.02 of the period
+     - 12 core cycles
+     - 9.20, 9.10 and 9.00 cycles (``test=latency``, 711 reads)
+     - 9.22 cycles
+   * - Row-hit throughput
+     - 8 cycles a request
+     - 8.00 cycles
+     - 8.00 cycles
+   * - Placed cells
+     - about 37,000 (ceiling 74,000)
+     - 37,550 (30,747 synthesized, spares included), 48.0% of the core
+     - 39,112, 48.5%
+   * - Outline and the slot of 1.2 (``frozen``)
+     - outline, ports, pins, pin order, met5 and via4 of 1.2
+     - 2248.895 by 1506.005 um, ``frozen`` 6 of 6
+     - unchanged from 1.0
+   * - DRC and LVS
+     - clean
+     - DRC 3 of 3 items, 0 violations, LVS 10 of 10
+     - clean
+   * - Coverage and mutants, RTL of 2.0
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 99.6% and 99.4%, 100% and 90%
+     - 99.6% and 99.4%, 96.7% and 85%
+
+The views of 2.0 are under ``views/release_2_0/``, written by ``make
+g400-handoff``. The pins and obstructions of its LEF equal 1.2's; only the
+pins' antenna figures differ, since the routing is new.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off has nothing open. ``signoff/pending`` lists one item under a key of
+the project's own, which no check of the configuration fails:
+
+* ``test=stream`` of the grade's bench fails by one cycle without a word
+  between words 1 and 2 of a 64-read stream with the lanes at 0.98 of the
+  period. The specification does not ask for an unbroken stream, and the run
+  is not among sign-off's extra runs.
+
+Listed:
+
+* ``test=reset_transfer`` fails at 12.5 ns on 2.0 with the design
+  description's seed, and on 1.2 with other seeds, since its clear sweep
+  expects one phase of the two clocks throughout. It passes at 10 ns
+  (``runs/bench_findings.rst``).
+* Two control mutants survive on the bench, both clock-gate enables stuck
+  open. ``make gate-idle`` fails on each, outside sign-off's bars.
+* Three faults of the changed logic are seen only by unit benches.
+* The always-open and scheduler trees at the pick's registers differ by
+  0.28 ns at global routing, not the plan's 0.1 ns; the pick keeps 1.07 ns.
 
 Known limits of 2.0, beside those of 1.2: at 100 MHz the reset copy of the
 timing registers is short of tRFC, so during initialization software must
 leave 200 ns after a REF sent from ``CMD`` before ``CTRL.LOAD`` (integration
 notes, Timing values for DDR2-400). The first refresh after a ``CTRL.LOAD``
 that changes ``t_refi`` falls due as the interface specification now states.
+A fall of ``rst_apb_n`` within the setup window before the core edge that
+makes a ``CTRL.CLEAR`` could leave part of the counters and capture
+registers cleared, since it clears the core end of the handshake
+asynchronously. This holds for 1.1 and 1.2 as well; it was found by reading
+the RTL and was neither simulated with delays nor timed. Hold ``rst_apb_n``
+while no clear is in flight, or clear again after it.
 
 Release 1.2
 -----------

@@ -518,6 +518,67 @@ the own checks) wrote the 18 figures and gave, in 47 minutes at ten threads:
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS dmc400: 31 passed; not applicable: levels, faults, record
 
-These are not release runs: no own check's fault was planted in the layout of
-2.0, and ``make signoff`` of all four releases has not been run in a clean
-clone.
+These were not release runs: no own check's fault was planted in the layout
+of 2.0.
+
+``make signoff THREADS=8`` in a clean clone of commit ``7fd0ead``, placed
+where the lock is compared, rebuilt all four releases and took 182 minutes
+beside other work (two CI runs and unit simulations). Without ``--record``,
+the record check compared every figure with ``runs/signoff.csv``. It ended
+with exit status 0, and every own check passed on each layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmc: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dmc_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS dmc_eco2: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS dmc400: 32 passed; not applicable: levels, faults
+
+The release run of 2.0 on that build (``signoff run signoff/dmc400.toml -j 8
+--release``, commit ``51b0242``) took 42 minutes. It planted the eight own
+checks' faults in copies of the project with the layout of 2.0, and each
+check failed as listed. Before the run, each fault's command was tried by
+hand on a copy of the build: the idle power fault's check failed on the clean
+copy, since it ran with the default window tolerance of 1 ns, and it now
+allows the grade's 2.5 ns as ``make g400-checks`` does. The run printed:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 5 s
+   PASS  lock         3 of 3 items passed, 5 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  design       14 of 14 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  crossings    12 of 12 items passed, 122 s
+   PASS  frozen       6 of 6 items passed, 302 s
+   PASS  placement    4 of 4 items passed, 572 s
+   PASS  antenna      1 of 1 items passed, 647 s
+   PASS  grid         7 of 7 items passed, 682 s
+   PASS  lvs          10 of 10 items passed, 1067 s
+   PASS  equiv        6 of 6 items passed, 1115 s
+   PASS  parasitics   3 of 3 items passed, 1395 s
+   PASS  electrical   19 of 19 items passed, 1395 s
+   PASS  corners      12 of 12 items passed, 1396 s
+   PASS  slack        45 of 45 items passed, 1397 s
+   PASS  macros       7 of 7 items passed, 1474 s
+   PASS  coverage     3 of 3 items passed, 1759 s
+   PASS  bench        20 of 20 items passed, 1791 s
+   PASS  rtl          7 of 7 items passed, 1861 s
+   PASS  routing      6 of 6 items passed, 1906 s
+   PASS  gatesim      24 of 24 items passed, 1930 s
+   PASS  drc          3 of 3 items passed, 1947 s
+   PASS  clocks       22 of 22 items passed, 1959 s
+   PASS  constrained  19 of 19 items passed, 1960 s
+   PASS  exceptions   3 of 3 items passed, 1960 s
+   PASS  sdc          25 of 25 items passed, 1960 s
+   PASS  power        8 of 8 items passed, 2070 s
+   PASS  mutants      2 of 2 items passed, 2095 s
+   PASS  ir           2 of 2 items passed, 2200 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 325 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc400: 33 passed; not applicable: levels
+
+Its figures equal the recorded ones: setup +0.410 ns, hold +0.086 ns, power
+64.3 mW, 30,747 synthesized cells.
