@@ -27,8 +27,11 @@ help:
 	@echo "make route        flow through detailed routing, fill and GDS"
 	@echo "make handoff      hand-off GDS, LEF, Liberty, netlist, SPEF and SDC, with the view check"
 	@echo "make bad-inputs   own checks on bad inputs, each of which must fail"
-	@echo "make gate-idle    clock gates closed in the idle window on 1.0 and 2.0, failing on each surviving gate mutant"
-	@echo "make signoff      whole sign-off of releases 1.0, 1.1, 1.2 and 2.0 and the own checks on each layout"
+	@echo "make gate-idle    clock gates closed in the idle window on 1.0 and 2.1, failing on each surviving gate mutant"
+	@echo "make fix-tests    benches of the mends of 1.3 and 2.1, each failing on the release that it mends"
+	@echo "make fix-crossings  sign-off's crossings of 1.3 and 2.1, and of 1.2 and 2.0 by the same entries, which must fail"
+	@echo "make r13-signoff  release 1.3: sign-off and the own checks" 
+	@echo "make signoff      whole sign-off of releases 1.0, 1.1, 1.2, 1.3 and 2.1 and the own checks on each layout"
 	@echo "make eco-route    release 1.1: the change on the routed layout of 1.0"
 	@echo "make eco-bench    release 1.1: lock, design, bench, coverage and mutants of the patched copy"
 	@echo "make eco-handoff  release 1.1: hand-off views"
@@ -127,27 +130,29 @@ eqcheck-placed: $(FLOW_RESULTS)/3_place.def
 ci: check-codes g400-patch-check-bad-input ci-jobs
 	@echo "ci: done"
 
-# Two jobs side by side, after the copies of 2.0 are made: the bench of 2.0
-# on seven threads, and beside it the bench of 1.0 on four, then the flows of
-# 1.0 and 2.0 through placement on eight and the unit benches. Coverage and
-# mutants of 1.0, whose RTL and bench are frozen, and the benches of 1.1 and
-# 1.2 are left to make signoff.
+# Two jobs side by side, after the copies of 1.3 and 2.1 are made: the benches
+# of 2.1 and 1.3 on seven threads, and beside them the bench of 1.0 on four,
+# then the flows of 1.0, 1.3 and 2.1 through placement on eight, the unit
+# benches, the tests of the mends and the gate check. Coverage and mutants of
+# 1.0, whose RTL and bench are frozen, and the benches of 1.1 and 1.2 are left
+# to make signoff.
 CI_DIR = $(DMC_BUILD)/ci
-CI_FLOW = synth place check-floorplan early eqcheck-placed g400-place g400-check-placed g400-early g400-eqcheck-placed
+CI_FLOW = synth place check-floorplan early eqcheck-placed g400-place g400-check-placed g400-early g400-eqcheck-placed \
+  r13-place r13-check-placed r13-early r13-eqcheck-placed
 
 bench-ci:
 	$(SIGNOFF) run signoff/dmc.toml -j $(THREADS) --only lock,design,bench --out $(DMC_BUILD)/signoff/bench_ci
 
-ci-jobs: $$(G400_DESIGN)
+ci-jobs: $$(G400_DESIGN) $$(R13_DESIGN)
 	@mkdir -p $(CI_DIR)
-	@echo "ci-jobs: g400-bench-ci beside bench-ci, the flows and the unit benches, logs in $(CI_DIR)"
+	@echo "ci-jobs: g400-bench-ci and r13-bench-ci beside bench-ci, the flows and the unit benches, logs in $(CI_DIR)"
 	@failed=0; \
-	  $(MAKE) g400-bench-ci THREADS=7 > $(CI_DIR)/g400-bench-ci.log 2>&1 & g400=$$!; \
-	  { $(MAKE) bench-ci THREADS=4 && $(MAKE) $(CI_FLOW) THREADS=8 && $(MAKE) eco-unit eco2-unit g400-unit && $(MAKE) gate-idle THREADS=4; } \
-	    > $(CI_DIR)/flows.log 2>&1 & flows=$$!; \
-	  wait $$g400 || { echo "ci-jobs: g400-bench-ci failed"; failed=1; }; \
-	  wait $$flows || { echo "ci-jobs: bench-ci, the flows or the unit benches failed"; failed=1; }; \
-	  for log in g400-bench-ci flows; do echo "== $$log"; cat $(CI_DIR)/$$log.log; done; \
+	  { $(MAKE) g400-bench-ci THREADS=7 && $(MAKE) r13-bench-ci THREADS=7; } > $(CI_DIR)/grades-bench-ci.log 2>&1 & grades=$$!; \
+	  { $(MAKE) bench-ci THREADS=4 && $(MAKE) $(CI_FLOW) THREADS=8 && $(MAKE) eco-unit eco2-unit r13-unit g400-unit \
+	    && $(MAKE) fix-tests fix-crossings && $(MAKE) gate-idle THREADS=4; } > $(CI_DIR)/flows.log 2>&1 & flows=$$!; \
+	  wait $$grades || { echo "ci-jobs: g400-bench-ci or r13-bench-ci failed"; failed=1; }; \
+	  wait $$flows || { echo "ci-jobs: bench-ci, the flows, the unit benches or the tests of the mends failed"; failed=1; }; \
+	  for log in grades-bench-ci flows; do echo "== $$log"; cat $(CI_DIR)/$$log.log; done; \
 	  exit $$failed
 
 # Hand-off views of the routed layout
@@ -176,12 +181,12 @@ $(VIEWS_DIR)/dmc_%.spef: $(VIEWS_DIR)/dmc_%.lib
 .PHONY: bad-inputs
 bad-inputs: check-bad-inputs check-views-bad
 
-# Whole sign-off of releases 1.0, 1.1, 1.2 and 2.0, with the own checks on
+# Whole sign-off of releases 1.0, 1.1, 1.2, 1.3 and 2.1, with the own checks on
 # each layout. Sign-off runs one release at a time, with the own checks of the
 # next release beside it. The builds of 1.1 and 1.2, which start from the
-# layout of 1.0, and the build of 2.0, which needs none of it, run beside the
-# own checks of 1.0, once the copies of the sources that they share are made. SIGNOFF_ARGS=--record writes the runs' figures into
-# runs/signoff.csv.
+# layout of 1.0, and of 1.3, and beside them the build of 2.1, run beside the
+# own checks of 1.0, once the copies of the sources that they share are made.
+# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIDE_DIR = $(DMC_BUILD)/side
 SIGNOFF_FAILED = $(DMC_BUILD)/signoff.failed
 
@@ -198,17 +203,18 @@ endef
 signoff: route handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p $(SIDE_DIR)
-	$(MAKE) g400-src
-	@echo "signoff: builds of releases 1.1, 1.2 and 2.0 beside the own checks of 1.0, logs in $(SIDE_DIR)"
+	$(MAKE) g400-src r13-src
+	@echo "signoff: builds of releases 1.1, 1.2, 1.3 and 2.1 beside the own checks of 1.0, logs in $(SIDE_DIR)"
 	$(MAKE) checks-1.0 > $(SIDE_DIR)/checks-1.0.log 2>&1 & side=$$!; \
 	  $(MAKE) g400-builds > $(SIDE_DIR)/g400-builds.log 2>&1 & grade=$$!; \
-	  $(MAKE) eco-builds eco2-builds || touch $(SIGNOFF_FAILED); \
-	  wait $$grade || { echo "signoff: the build of 2.0 failed"; tail -30 $(SIDE_DIR)/g400-builds.log; touch $(SIGNOFF_FAILED); }; \
+	  $(MAKE) eco-builds eco2-builds r13-builds || touch $(SIGNOFF_FAILED); \
+	  wait $$grade || { echo "signoff: the build of 2.1 failed"; tail -30 $(SIDE_DIR)/g400-builds.log; touch $(SIGNOFF_FAILED); }; \
 	  wait $$side || { echo "signoff: the own checks of 1.0 failed"; touch $(SIGNOFF_FAILED); }; \
 	  cat $(SIDE_DIR)/checks-1.0.log
 	$(call SIGNOFF_BESIDE,dmc,$(DMC_BUILD)/signoff.log,eco-checks)
 	$(call SIGNOFF_BESIDE,dmc_eco1,$(DMC_BUILD)/eco1_signoff.log,eco2-checks)
-	$(call SIGNOFF_BESIDE,dmc_eco2,$(DMC_BUILD)/eco2_signoff.log,g400-checks)
+	$(call SIGNOFF_BESIDE,dmc_eco2,$(DMC_BUILD)/eco2_signoff.log,r13-checks)
+	$(call SIGNOFF_BESIDE,dmc13,$(DMC_BUILD)/r13_signoff.log,g400-checks)
 	set -o pipefail; $(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/g400_signoff.log \
 	  || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
@@ -224,7 +230,9 @@ eco2-builds: eco2-route eco2-handoff $(ECO2_SYNTH) $(ECO2_DESIGN)
 include mk/eco.mk
 include mk/eco2.mk
 include mk/g400.mk
+include mk/r13.mk
 include mk/g400_bench.mk
 include mk/g400_faults.mk
 include mk/g400_unit.mk
 include mk/gate_idle.mk
+include mk/fix_tests.mk

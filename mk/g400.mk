@@ -1,14 +1,15 @@
-# DDR2-400 speed grade: release 2.0 at a core period of 10 ns
+# DDR2-400 speed grade: release 2.1 at a core period of 10 ns
 #
 # Two copies of the sources are made. The bench copy is release 1.2's copy
 # with the grade's bench patch applied, so that both benches can be compared
-# on the same RTL. Release 2.0 is the bench copy with the release patch of
-# 2.0 applied. Its design description gives the core and lane clocks the
-# grade's period.
+# on the same RTL. Release 2.1 is the bench copy with the release patches of
+# 2.0 and 2.1 applied in turn. Its design description gives the core and lane
+# clocks the grade's period.
 
 G400_PERIOD = 10.0
 G400_BENCH_PATCH = eco/release_2_0_bench.patch
 G400_PATCH = eco/release_2_0.patch
+G400_FIX_PATCH = eco/release_2_1.patch
 G400_DIR = build/g400
 G400_COPY_DIR = $(G400_DIR)/bench_copy
 G400_COPY_SRC = $(G400_COPY_DIR)/src
@@ -31,35 +32,56 @@ $(G400_COPY_DESIGN): $(ECO2_DESIGN) $(G400_BENCH_PATCH) scripts/eco_design.py sc
 	$(PYTHON) scripts/grade_design.py $(G400_COPY_DIR)/design_copy.json $@ \
 	  $(foreach clock,$(G400_CLOCKS),--clock $(clock)=$(G400_PERIOD))
 
-# Release 2.0: the bench copy with the release patch
-# The patch is checked first, so that it never changes the bench.
+# Release 2.0: the bench copy with the release patch of 2.0
+# Each release patch is checked first, so that none changes the bench.
+G400_OLD_DIR = $(G400_DIR)/release_2_0
+G400_OLD_SRC = $(G400_OLD_DIR)/src
+G400_OLD_DESIGN = $(G400_OLD_DIR)/design.json
+
+$(G400_OLD_DESIGN): $(G400_COPY_DESIGN) $(G400_PATCH) scripts/check_patch.py scripts/eco_design.py scripts/grade_design.py
+	$(PYTHON) scripts/check_patch.py $(G400_PATCH) $(G400_COPY_SRC)
+	@echo "g400: release 2.0 in $(G400_OLD_SRC)"
+	rm -rf $(G400_OLD_SRC)
+	mkdir -p $(G400_OLD_DIR)
+	cp -r $(G400_COPY_SRC) $(G400_OLD_SRC)
+	patch -p1 -s -d $(G400_OLD_SRC) < $(G400_PATCH)
+	$(PYTHON) scripts/eco_design.py $(G400_OLD_SRC)/design.json $(G400_OLD_DIR)/design_copy.json
+	$(PYTHON) scripts/grade_design.py $(G400_OLD_DIR)/design_copy.json $@ \
+	  $(foreach clock,$(G400_CLOCKS),--clock $(clock)=$(G400_PERIOD))
+
+# Release 2.1: release 2.0 with the release patch of 2.1
 g400-src: $(G400_DESIGN)
 
-$(G400_DESIGN): $(G400_COPY_DESIGN) $(G400_PATCH) scripts/check_patch.py scripts/eco_design.py scripts/grade_design.py
-	$(PYTHON) scripts/check_patch.py $(G400_PATCH) $(G400_COPY_SRC)
-	@echo "g400: release 2.0 in $(G400_SRC)"
+$(G400_DESIGN): $(G400_OLD_DESIGN) $(G400_FIX_PATCH) scripts/check_patch.py scripts/eco_design.py scripts/grade_design.py
+	$(PYTHON) scripts/check_patch.py $(G400_FIX_PATCH) $(G400_OLD_SRC)
+	@echo "g400: release 2.1 in $(G400_SRC)"
 	rm -rf $(G400_SRC)
-	cp -r $(G400_COPY_SRC) $(G400_SRC)
-	patch -p1 -s -d $(G400_SRC) < $(G400_PATCH)
+	cp -r $(G400_OLD_SRC) $(G400_SRC)
+	patch -p1 -s -d $(G400_SRC) < $(G400_FIX_PATCH)
 	$(PYTHON) scripts/eco_design.py $(G400_SRC)/design.json $(G400_DIR)/design_copy.json
 	$(PYTHON) scripts/grade_design.py $(G400_DIR)/design_copy.json $@ \
 	  $(foreach clock,$(G400_CLOCKS),--clock $(clock)=$(G400_PERIOD))
 
-# Which files the release patch touches
-g400-patch-check: $(G400_COPY_DESIGN)
+# Which files the release patches touch
+g400-patch-check: $(G400_OLD_DESIGN)
 	$(PYTHON) scripts/check_patch.py $(G400_PATCH) $(G400_COPY_SRC)
+	$(PYTHON) scripts/check_patch.py $(G400_FIX_PATCH) $(G400_OLD_SRC)
 
-# The check must refuse a patch that changes the bench or the design's clocks
+# The check must refuse a patch that changes the bench, the design's clocks or
+# more than the port connections of an earlier unit bench
 g400-patch-check-bad-input: $(G400_COPY_DESIGN)
 	! $(PYTHON) scripts/check_patch.py tests/cases/patch_touches_bench.patch $(G400_COPY_SRC)
 	! $(PYTHON) scripts/check_patch.py tests/cases/patch_changes_design.patch $(G400_COPY_SRC)
-	@echo "g400-patch-check-bad-input: both patches are refused, as they must be"
+	! $(PYTHON) scripts/check_patch.py tests/cases/patch_changes_unit_bench.patch $(G400_COPY_SRC) \
+	  > $(G400_DIR)/patch_unit_bench.log 2>&1
+	grep 'REFUSED  tests/err_counters_unit_tb.sv' $(G400_DIR)/patch_unit_bench.log
+	@echo "g400-patch-check-bad-input: the three patches are refused, as they must be"
 
 # Function of the grade's copy at 10 ns through sign-off
 g400-bench: $(G400_DESIGN)
 	$(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(DMC_BUILD)/signoff/g400_bench
 
-# Synthesis of release 2.0 with the grade's functional constraints
+# Synthesis of release 2.1 with the grade's functional constraints
 G400_SDC = constraints/dmc400.sdc
 G400_FUNC_SDC = constraints/dmc400_func.sdc
 G400_SYNTH_DIR = $(G400_DIR)/synth
@@ -87,12 +109,15 @@ G400_INNER_CHANNEL = 175.2
 # registers from 0.12 to -0.05 ns at the slow corner, read from the DEF of the
 # trial's tree stage (flow/pick_trees.tcl tells why there).
 G400_SCHEDULER_TREE_DELAY = sky130_fd_sc_hd__clkbuf_2
-G400_FLOW = FLOORPLAN_INNER_CHANNEL=$(G400_INNER_CHANNEL) DMC_REPAIR_BY_CORNER=1 \
+# Flow of a layout in the slot of release 1.2, with variant $(1), netlist $(2)
+# and layout constraints $(3)
+SLOT_FLOW = FLOORPLAN_INNER_CHANNEL=$(G400_INNER_CHANNEL) DMC_REPAIR_BY_CORNER=1 \
   DMC_SCHEDULER_TREE_DELAY=$(G400_SCHEDULER_TREE_DELAY) DMC_PAD_LANE_INPUTS=1 $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   KLAYOUT_TECH_FILE=$(FLOW_LYT) DESIGN_CONFIG=$(DMC_HOME)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  FLOW_VARIANT=$(G400_VARIANT) SYNTH_NETLIST_FILES=$(DMC_HOME)/$(G400_SYNTH) SDC_FILE=$(DMC_HOME)/$(G400_SDC) \
+  FLOW_VARIANT=$(1) SYNTH_NETLIST_FILES=$(DMC_HOME)/$(2) SDC_FILE=$(DMC_HOME)/$(3) \
   SRAM_LEF=$(DMC_HOME)/$(SRAM_LEF) SRAM_LIB=$(DMC_HOME)/$(SRAM_LIB) NUM_CORES=$(THREADS) \
   PRE_DETAIL_PLACE_TCL=$(DMC_HOME)/flow/detail_place_spares.tcl
+G400_FLOW = $(call SLOT_FLOW,$(G400_VARIANT),$(G400_SYNTH),$(G400_SDC))
 
 g400-cts: $(G400_RESULTS)/4_cts.def
 
@@ -101,7 +126,7 @@ g400-cts: $(G400_RESULTS)/4_cts.def
 g400-place: $(G400_RESULTS)/3_place.def
 
 $(G400_RESULTS)/3_place.odb: $(G400_SYNTH) $(G400_SDC) $(SRAM_LEF) $(SRAM_LIB) $(FLOW_LYT) $(wildcard flow/*.tcl flow/eco/spares.tcl) flow/config.mk
-	@echo "g400: layout of release 2.0 through placement in $(G400_RESULTS), log in $(G400_DIR)/place.log"
+	@echo "g400: layout of release 2.1 through placement in $(G400_RESULTS), log in $(G400_DIR)/place.log"
 	mkdir -p $(FLOW_WORK)
 	$(G400_FLOW) place > $(G400_DIR)/place.log 2>&1 || { tail -30 $(G400_DIR)/place.log; exit 1; }
 	grep '^ECO: ' $(G400_DIR)/place.log
@@ -194,7 +219,7 @@ g400-corner-check-bad: $(G400_CHECK_DEF) scripts/corner_check.tcl scripts/corner
 g400-corner-check-run:
 	$(call G400_CORNER_CHECK,$(G400_CHECK_RUN_HOOK),$(G400_CHECK_RUN_DIR))
 
-# Detailed routing, fill and GDS of release 2.0
+# Detailed routing, fill and GDS of release 2.1
 .PHONY: g400-route
 g400-route: $(G400_RESULTS)/6_final.def $(G400_RESULTS)/6_final.gds
 
@@ -227,19 +252,19 @@ g400-record-paths:
 g400-bench-ci: $(G400_DESIGN)
 	$(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) --only lock,design,bench --out $(DMC_BUILD)/signoff/g400_ci
 
-# Own checks on the layout of release 2.0, with the grade's constraints and
+# Own checks on the layout of release 2.1, with the grade's constraints and
 # the workload at the grade's period
 G400_CHECKS_DIR = $(G400_DIR)/checks
 G400_DEF = build/flow/results/sky130hd/dmc/$(G400_VARIANT)/6_final.def
 G400_BENCH_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(G400_DESIGN)"))["bench"]["files"]))')
-G400_CHECKS_ARGS = CHECKS_FUNC_SDC=$(G400_FUNC_SDC) CHECKS_WORKLOAD_ARGS=+period_ns=$(G400_PERIOD) CHECKS_WINDOW_TOLERANCE_PS=2500
+G400_CHECKS_ARGS = CHECKS_FUNC_SDC=$(G400_FUNC_SDC) CHECKS_POWER_CORNER=ss_100C_1v60 CHECKS_WORKLOAD_ARGS=+period_ns=$(G400_PERIOD) CHECKS_WINDOW_TOLERANCE_PS=2500
 G400_VIEWS_DIR = $(DMC_BUILD)/g400/views
 G400_VIEWS_ARGS = VIEWS_DIR=$(G400_VIEWS_DIR) VIEWS_FLOW_RESULTS=$(G400_RESULTS) VIEWS_MODE_SDC_func=$(G400_FUNC_SDC) \
-  VIEWS_HEADER="generated by make g400-handoff from the routed layout of release 2.0"
+  VIEWS_HEADER="generated by make g400-handoff from the routed layout of release 2.1"
 
 .PHONY: g400-checks g400-check-floorplan g400-handoff g400-signoff g400-builds
 
-# The floorplan of 2.0 against its own floorplan stage and the flow's settings
+# The floorplan of 2.1 against its own floorplan stage and the flow's settings
 g400-check-floorplan: $(G400_RESULTS)/6_final.def $(G400_RESULTS)/2_floorplan.def
 	$(MAKE) eco-check-floorplan ECO_PLACED_DEF=$(G400_DEF) ECO_FLOORPLAN_DEF=$(G400_RESULTS)/2_floorplan.def
 
@@ -250,7 +275,7 @@ g400-checks: $(G400_RESULTS)/6_final.def $(G400_DESIGN)
 	  CHECKS_BENCH_FILES="$(G400_BENCH_FILES)" $(G400_CHECKS_ARGS)
 	$(MAKE) g400-check-floorplan
 
-# Hand-off views of release 2.0
+# Hand-off views of release 2.1
 G400_HANDOFF_FILES = $(G400_VIEWS_DIR)/dmc.gds $(G400_VIEWS_DIR)/dmc.v \
   $(foreach corner,$(VIEWS_CORNERS),$(G400_VIEWS_DIR)/dmc_$(corner).spef)
 
@@ -262,7 +287,7 @@ g400-handoff: $(G400_RESULTS)/6_final.def $(G400_RESULTS)/6_final.gds
 	for corner in $(VIEWS_CORNERS); do \
 	  test -s $(G400_VIEWS_DIR)/work/lib_$$corner/dmc_$$corner.spef || exit 1; \
 	  cp $(G400_VIEWS_DIR)/work/lib_$$corner/dmc_$$corner.spef $(G400_VIEWS_DIR)/dmc_$$corner.spef; done
-	@echo "g400-handoff: views of release 2.0 in $(G400_VIEWS_DIR)"
+	@echo "g400-handoff: views of release 2.1 in $(G400_VIEWS_DIR)"
 	@cd $(G400_VIEWS_DIR) && ls -l dmc.lef dmc_*.lib dmc_*.sdc $(notdir $(G400_HANDOFF_FILES))
 	@if cmp -s <(tail -n +2 $(G400_VIEWS_DIR)/dmc.lef) <(tail -n +2 views/release_1_2/dmc.lef); then \
 	  echo "g400-handoff: LEF equal to release 1.2's below the title line"; \
@@ -270,7 +295,7 @@ g400-handoff: $(G400_RESULTS)/6_final.def $(G400_RESULTS)/6_final.gds
 
 g400-builds: g400-route g400-handoff $(G400_SYNTH) $(G400_DESIGN)
 
-# Sign-off of release 2.0 and the own checks on its layout
+# Sign-off of release 2.1 and the own checks on its layout
 g400-signoff: g400-builds
 	rm -f $(DMC_BUILD)/g400_signoff.failed
 	set -o pipefail; $(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/g400_signoff.log \
@@ -278,7 +303,7 @@ g400-signoff: g400-builds
 	$(MAKE) g400-checks || touch $(DMC_BUILD)/g400_signoff.failed
 	test ! -e $(DMC_BUILD)/g400_signoff.failed
 
-# Checks of the placed layout of 2.0, as CI runs them on 1.0's
+# Checks of the placed layout of 2.1, as CI runs them on 1.0's
 .PHONY: g400-check-placed g400-early g400-eqcheck-placed
 g400-check-placed: $(G400_RESULTS)/3_place.def $(G400_RESULTS)/2_floorplan.def
 	$(MAKE) eco-check-floorplan ECO_PLACED_DEF=$(G400_RESULTS)/3_place.def ECO_FLOORPLAN_DEF=$(G400_RESULTS)/2_floorplan.def
@@ -286,14 +311,14 @@ g400-check-placed: $(G400_RESULTS)/3_place.def $(G400_RESULTS)/2_floorplan.def
 g400-early: $(G400_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) --early $(G400_RESULTS)/3_place.def --out $(DMC_BUILD)/signoff/g400_early
 
-# Placed netlist of 2.0 against its synthesized netlist, and that against the RTL
+# Placed netlist of 2.1 against its synthesized netlist, and that against the RTL
 g400-eqcheck-placed: $(G400_RESULTS)/3_place.def
 	$(MAKE) eqcheck NETLIST=$(G400_RESULTS)/3_place.v EQ_DIR=$(DMC_BUILD)/eq/g400_placed SYNTH_DIR=$(G400_SYNTH_DIR) \
 	  RTL_FILES="$(G400_FILES)" SYNTH_SDC=$(G400_FUNC_SDC)
 
-# Layout picture of release 2.0, drawn from its final DEF
+# Layout picture of release 2.1, drawn from its final DEF
 .PHONY: g400-picture
 g400-picture: $(G400_RESULTS)/6_final.def
 	TECH_LEF=$(WORST_PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(WORST_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
-	  ADDITIONAL_LEFS=$(SRAM_LEF) DEF_FILE=$(G400_RESULTS)/6_final.def IMAGE_FILE=doc/layout_2_0.png IMAGE_WIDTH=1200 \
+	  ADDITIONAL_LEFS=$(SRAM_LEF) DEF_FILE=$(G400_RESULTS)/6_final.def IMAGE_FILE=doc/layout_2_1.png IMAGE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -gui -exit flow/save_image.tcl

@@ -1,6 +1,6 @@
 # DDR2-400 grade: bench runs and comparison
 #
-# The runs and review cases take the grade's bench on release 2.0. The
+# The runs and review cases take the grade's bench on release 2.1. The
 # comparison takes the grade's bench on the RTL of 1.2 (the bench copy)
 # against release 1.2's own bench, so that both see the same RTL.
 
@@ -16,11 +16,11 @@ G400_BENCH_MAKE = $(MAKE) --no-print-directory -C $(G400_SRC) -f tb/bench.mk BEN
 .PHONY: g400-bench-build g400-bench-runs g400-bench-cases g400-bench-lane-window g400-bench-compare \
   g400-bench-compare-bad-input g400-bench-all
 
-# The grade's bench on 2.0 and on the bench copy, and release 1.2's bench
+# The grade's bench on 2.1 and on the bench copy, and release 1.2's bench
 g400-bench-build: $(G400_BENCH) $(G400_COPY_BENCH) $(G400_BASE_BENCH)
 
 $(G400_BENCH): $(G400_DESIGN)
-	@echo "g400: grade's bench on release 2.0 in $(G400_BENCH_DIR)"
+	@echo "g400: grade's bench on release 2.1 in $(G400_BENCH_DIR)"
 	$(G400_BENCH_MAKE) bench-build
 
 $(G400_COPY_BENCH): $(G400_COPY_DESIGN)

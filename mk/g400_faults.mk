@@ -1,13 +1,13 @@
-# DDR2-400 grade: each review case on a broken copy of release 2.0
+# DDR2-400 grade: each review case on a broken copy of release 2.1
 #
 # Every fault script under tests/cases/g400_fault_*.sed plants one hand-made
-# fault in the changed logic of 2.0. Its first lines name the file it edits,
+# fault in the logic that 2.0 changed. Its first lines name the file it edits,
 # the case that must catch it and any further plusargs:
 #   # file: rtl/dmc_read_return.sv
 #   # case: +test=stream +seed=15
 #   # args: +lane_period_ns=9.8
 # The broken copy's bench must end that case with BENCH FAIL. The copies are
-# scratch; release 2.0 itself is never changed to suit a case.
+# scratch; release 2.1 itself is never changed to suit a case.
 
 G400_FAULTS = $(patsubst tests/cases/g400_fault_%.sed,%,$(wildcard tests/cases/g400_fault_*.sed))
 G400_FAULT_DIR = $(G400_DIR)/faults

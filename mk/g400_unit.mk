@@ -1,7 +1,7 @@
-# Release 2.0: unit benches of the changed units
+# Release 2.1: unit benches of the units that 2.0 changed
 #
-# Each bench is built with every RTL file of 2.0, the kit's cell models and
-# the bench's SRAM model, and run once on the copy of 2.0 and once on each
+# Each bench is built with every RTL file of 2.1, the kit's cell models and
+# the bench's SRAM model, and run once on the copy of 2.1 and once on each
 # broken copy named for it, which must fail. A broken copy is one sed script
 # applied to one file.
 
@@ -19,18 +19,18 @@ G400_UNIT_BAD_pick = pick_grant_on_burst_slot.sed:dmc_scheduler.sv refresh_due_o
 
 .PHONY: g400-unit $(addprefix g400-unit-,$(G400_UNITS))
 g400-unit: $(addprefix g400-unit-,$(G400_UNITS))
-	@echo "g400-unit: every unit bench passes on 2.0 and fails on each broken copy"
+	@echo "g400-unit: every unit bench passes on 2.1 and fails on each broken copy"
 
 $(addprefix g400-unit-,$(G400_UNITS)): g400-unit-%: $(G400_DESIGN)
 	@rm -rf $(G400_UNIT_DIR)/$* && mkdir -p $(G400_UNIT_DIR)/$*
-	@echo "g400-unit $*: building on release 2.0, logs in $(G400_UNIT_DIR)/$*"
+	@echo "g400-unit $*: building on release 2.1, logs in $(G400_UNIT_DIR)/$*"
 	@rtl="$$(python3 -c 'import json; print(" ".join(json.load(open("$(G400_DESIGN)"))["files"]))')"; \
 	  $(G400_UNIT_BUILD) --top-module $*_unit_tb --Mdir $(G400_UNIT_DIR)/$*/good -o unit $$rtl $(G400_SRC)/tests/$*_unit_tb.sv \
 	    > $(G400_UNIT_DIR)/$*/good_build.log 2>&1 || { tail -20 $(G400_UNIT_DIR)/$*/good_build.log; exit 1; }
 	@$(G400_UNIT_DIR)/$*/good/unit +seed=1 > $(G400_UNIT_DIR)/$*/good.log 2>&1 || true
 	@grep -qx 'UNIT PASS' $(G400_UNIT_DIR)/$*/good.log && ! grep -q 'UNIT FAIL' $(G400_UNIT_DIR)/$*/good.log \
-	  || { grep -m5 ERROR $(G400_UNIT_DIR)/$*/good.log; tail -3 $(G400_UNIT_DIR)/$*/good.log; echo "g400-unit $*: FAIL on release 2.0"; exit 1; }
-	@echo "g400-unit $*: UNIT PASS on release 2.0"
+	  || { grep -m5 ERROR $(G400_UNIT_DIR)/$*/good.log; tail -3 $(G400_UNIT_DIR)/$*/good.log; echo "g400-unit $*: FAIL on release 2.1"; exit 1; }
+	@echo "g400-unit $*: UNIT PASS on release 2.1"
 	@test -n "$(G400_UNIT_BAD_$*)" || { echo "g400-unit $*: FAIL, no broken copy named"; exit 1; }
 	@for bad in $(G400_UNIT_BAD_$*); do \
 	  script=$${bad%%:*}; file=$${bad##*:}; name=$${script%.sed}; \

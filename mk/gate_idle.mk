@@ -2,7 +2,7 @@
 #
 # The wrapper holds the locked bench's top unchanged and watches the block's
 # registered gate enables through the idle window of test=workload. It is
-# built with the bench's files on release 1.0 and on release 2.0, and on a
+# built with the bench's files on release 1.0 and on release 2.1, and on a
 # broken copy for each clock-gate mutant that survived the release's sign-off,
 # where it must fail. A broken copy is one sed script applied to one file.
 # The builds run side by side, GATE_IDLE_JOBS at a time on one thread each.
@@ -24,18 +24,18 @@ GATE_IDLE_BENCH = python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 GATE_IDLE_DESIGN_1.0 = design.json
 GATE_IDLE_BENCH_DIR_1.0 = tb
 GATE_IDLE_PERIOD_1.0 = 12.5
-GATE_IDLE_DESIGN_2.0 = $(G400_DESIGN)
-GATE_IDLE_BENCH_DIR_2.0 = $(G400_SRC)/tb
-GATE_IDLE_PERIOD_2.0 = 10
+GATE_IDLE_DESIGN_2.1 = $(G400_DESIGN)
+GATE_IDLE_BENCH_DIR_2.1 = $(G400_SRC)/tb
+GATE_IDLE_PERIOD_2.1 = 10
 
 # surviving gate mutants of each release, and the file that each script breaks
 GATE_IDLE_BAD_1.0 = bank_busy queue_valid read_en
-GATE_IDLE_BAD_2.0 = bank_busy queue_valid
+GATE_IDLE_BAD_2.1 = bank_busy queue_valid
 GATE_IDLE_FILE_bank_busy = dmc_scheduler.sv
 GATE_IDLE_FILE_queue_valid = dmc_req_queue.sv
 GATE_IDLE_FILE_read_en = dmc_write_path.sv
 
-GATE_IDLE_RUNS = $(foreach release,1.0 2.0,$(GATE_IDLE_DIR)/$(release)/real/verdict.txt \
+GATE_IDLE_RUNS = $(foreach release,1.0 2.1,$(GATE_IDLE_DIR)/$(release)/real/verdict.txt \
   $(foreach case,$(GATE_IDLE_BAD_$(release)),$(GATE_IDLE_DIR)/$(release)/$(case)/verdict.txt))
 
 .PHONY: gate-idle
@@ -43,7 +43,7 @@ gate-idle: $(G400_DESIGN)
 	@rm -rf $(GATE_IDLE_DIR)
 	@echo "gate-idle: $(words $(GATE_IDLE_RUNS)) builds, $(GATE_IDLE_JOBS) at a time, logs in $(GATE_IDLE_DIR)"
 	@$(MAKE) --no-print-directory -j $(GATE_IDLE_JOBS) -O $(GATE_IDLE_RUNS)
-	@echo "gate-idle: the gates close in the idle window of 1.0 and 2.0, and each broken copy fails"
+	@echo "gate-idle: the gates close in the idle window of 1.0 and 2.1, and each broken copy fails"
 
 # one build and run, as RELEASE/real or RELEASE/CASE
 gate_idle_release = $(patsubst %/,%,$(dir $*))

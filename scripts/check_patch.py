@@ -3,8 +3,9 @@
 
 A release patch may change RTL files and the interface specification, add
 new files under rtl/ and tests/, and change only the list of RTL files in the
-design description. It never changes the bench, an earlier release's unit
-bench or any other file. The design description is judged by applying the
+design description. In an earlier release's unit bench it may change only the
+port connections of the units that the bench instantiates, where a port
+moved. It never changes the bench or any other file. The design description is judged by applying the
 patch to a copy of the sources and comparing every field but the file list.
 """
 
@@ -19,6 +20,8 @@ import tempfile
 
 CHANGE_ALLOWED = re.compile(r"^(rtl/[^/]+\.sv|doc/interface\.rst|design\.json)$")
 ADD_ALLOWED = re.compile(r"^(rtl|tests)/")
+UNIT_BENCH = re.compile(r"^tests/[^/]+_unit_tb\.sv$")
+PORT_LINE = re.compile(r"^\s*\.[A-Za-z_]\w*\s*\(.*\)\s*,?\s*$")
 
 
 def read_files(patch_path):
@@ -36,6 +39,21 @@ def read_files(patch_path):
                 files.append((strip(old), strip(new)))
                 old = None
     return files
+
+
+def changed_lines(patch_path):
+    """The removed and added lines of each file of the patch, by new path."""
+    lines = {}
+    path = None
+    with open(patch_path) as patch:
+        for line in patch:
+            if line.startswith("+++ "):
+                path = strip(line[4:].split("\t")[0].strip())
+            elif line.startswith("--- ") or line.startswith("diff ") or line.startswith("@@"):
+                continue
+            elif path and line[:1] in "+-":
+                lines.setdefault(path, []).append(line[1:].rstrip("\n"))
+    return lines
 
 
 def strip(path):
@@ -57,6 +75,7 @@ def main():
         raise SystemExit("check_patch: FAIL, no file in the patch")
 
     refused = []
+    edits = changed_lines(args.patch)
     for old, new in files:
         if old is None:
             verdict = "added" if ADD_ALLOWED.match(new) or CHANGE_ALLOWED.match(new) else "REFUSED"
@@ -64,6 +83,10 @@ def main():
         elif new is None:
             verdict = "REFUSED"
             path = old
+        elif old == new and UNIT_BENCH.match(new):
+            ports_only = all(PORT_LINE.match(line) for line in edits.get(new, []))
+            verdict = "ports" if ports_only else "REFUSED"
+            path = new
         else:
             verdict = "changed" if old == new and CHANGE_ALLOWED.match(new) else "REFUSED"
             path = new

@@ -1,9 +1,9 @@
-# Duffeyra-DMC release 2.0 sign-off: the DDR2-400 grade at a core period of
+# Duffeyra-DMC release 2.1 sign-off: the DDR2-400 grade at a core period of
 # 10 ns, a new layout of its own RTL in the slot of release 1.2
 include = "signoff/dmc400.limits.toml"
 design = "build/g400/design.json"
 
-# the copy with the four patches, its netlist, and its layout
+# the copy with the five patches, its netlist, and its layout
 [files]
 synth = "build/g400/synth/dmc.synth.v"
 def = "build/flow/results/sky130hd/dmc/g400/6_final.def"
@@ -14,7 +14,7 @@ gds = "build/flow/results/sky130hd/dmc/g400/6_final.gds"
 start = "build/flow/results/sky130hd/dmc/eco2/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-reason = "release 2.0 is a new layout in the slot of release 1.2: the outline, the ports, their pins and their order, and the supply straps on met5 with their vias stay as 1.2 has them, so that the SoC takes 2.0 in place of 1.2; the cells, the clock trees and the routing below met5 are new"
+reason = "release 2.1 is a new layout in the slot of release 1.2: the outline, the ports, their pins and their order, and the supply straps on met5 with their vias stay as 1.2 has them, so that the SoC takes 2.1 in place of 1.2; the cells, the clock trees and the routing below met5 are new"
 
 # modes
 [[mode]]
@@ -60,17 +60,17 @@ scheme = "synchroniser"
 from = ["u_lane*.wr_ptr_gray*", "u_read_path.u_align.rd_ptr_gray*"]
 reason = "Gray-coded FIFO pointers, one bit changing at a time, each into a two-flop synchronizer"
 
-# lane overflow toggles
+# lane overflow counts
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.overflow_toggle*"]
-reason = "a toggle that changes once for each dropped word, into a two-flop synchronizer"
+from = ["u_lane*.overflow_gray*"]
+reason = "a two-bit Gray count of the words that each lane dropped, one bit changing for each drop and at most two steps between two core edges, each bit into a two-flop synchronizer; the core counts the steps between samples and is cleared with the lane during the start-up count"
 
 # register handshake and interrupt status
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.u_apb_end.req", "u_apb_regs.u_core_end.ack"]
-reason = "the request and acknowledge of a four-phase handshake, each into a two-flop synchronizer"
+reason = "the request and acknowledge of a four-phase handshake, each into a two-flop synchronizer; only rst_core_n clears either end, and a raised request falls only on its acknowledge, so rst_apb_n never cuts a handshake in progress"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,8 +80,8 @@ reason = "interrupt status flags, each set and cleared by the core and held for 
 # held data and elastic-buffer words
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.u_apb_end.held_*", "u_apb_regs.u_apb_end.timing*"]
-reason = "the APB end holds the access and the timing values from before the request rises until the acknowledge returns"
+from = ["u_apb_regs.u_apb_end.held_*"]
+reason = "the APB end takes the access, with a copy of the timing registers for CTRL.LOAD, into its hold only while its request is low, and keeps the hold until the acknowledge returns; rst_apb_n clears neither the hold nor the request, so the core reads the hold only while it is stable"
 
 [[crossing]]
 scheme = "qualified"
@@ -103,9 +103,17 @@ reason = "the core clears each lane domain asynchronously; after one cycle at th
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_apb_n"]
+from = ["rst_core_n"]
+to = ["u_core_rst_sync.*", "u_apb_regs.u_core_rst_apb.*", "u_apb_regs.u_handshake_rst_apb.*"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through a reset synchronizer in every domain that it clears"
+reason = "rst_core_n is asserted at once and released through a reset synchronizer on the core clock for the core domain, and through two on the APB clock, one for the APB end's view of the core reset and one for the APB end of the register handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_apb_rst_sync.*"]
+modes = ["func"]
+reason = "rst_apb_n is asserted at once and released through one reset synchronizer on the APB clock, which clears only APB-domain flops and neither end of the register handshake; rst_apb_n reaches the core domain only through the handshake's request, which it never clears and which the core end takes through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -250,17 +258,17 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "a transfer starts on the first cycle of apb_psel, whatever the phase, so that a setup phase during the release of rst_apb_n is not lost; the next cycle is the access phase by the APB protocol, so apb_penable carries nothing that the registers need"
 
-# hand-off views of release 2.0, committed under views/release_2_0/ and written again by make g400-handoff
+# hand-off views of release 2.1, committed under views/release_2_1/ and written again by make g400-handoff
 [[rebuilt]]
-committed = "views/release_2_0/dmc.lef"
+committed = "views/release_2_1/dmc.lef"
 built = "build/g400/views/dmc.lef"
 
 [[rebuilt]]
-committed = "views/release_2_0/dmc_*.lib"
+committed = "views/release_2_1/dmc_*.lib"
 built = "build/g400/views/dmc_*.lib"
 
 [[rebuilt]]
-committed = "views/release_2_0/dmc_*.sdc"
+committed = "views/release_2_1/dmc_*.sdc"
 built = "build/g400/views/dmc_*.sdc"
 
 # faults in the own checks
@@ -314,7 +322,7 @@ name = "power_load_as_idle"
 release = true
 needs = ["build/flow/results/sky130hd/dmc/g400/6_final.def", "build/g400/checks/power/idle.saif", "build/g400/checks/power/load.saif"]
 build = "mkdir -p build/faults && awk '{ print $3, $4, $3, $4 }' build/g400/checks/power/windows.txt > build/faults/windows.txt && cp build/faults/windows.txt build/g400/checks/power/windows.txt && cp build/g400/checks/power/load.saif build/g400/checks/power/idle.saif"
-command = "make check-power CHECKS_FUNC_SDC=constraints/dmc400_func.sdc CHECKS_WINDOW_TOLERANCE_PS=2500 CHECKS_DIR=build/g400/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/g400/6_final.def -o build/g400/checks/power/load.saif -o build/g400/checks/power/idle.saif"
+command = "make check-power CHECKS_FUNC_SDC=constraints/dmc400_func.sdc CHECKS_POWER_CORNER=ss_100C_1v60 CHECKS_WINDOW_TOLERANCE_PS=2500 CHECKS_DIR=build/g400/checks CHECKS_DEF=build/flow/results/sky130hd/dmc/g400/6_final.def -o build/g400/checks/power/load.saif -o build/g400/checks/power/idle.saif"
 says = "FAIL idle power is over"
 
 # Floorplan, the lane 1 return buffer turned half round in the placed layout
