@@ -31,7 +31,8 @@ help:
 	@echo "make fix-tests    benches of the mends of 1.3 and 2.1, each failing on the release that it mends"
 	@echo "make fix-crossings  sign-off's crossings of 1.3 and 2.1, and of 1.2 and 2.0 by the same entries, which must fail"
 	@echo "make r13-signoff  release 1.3: sign-off and the own checks" 
-	@echo "make signoff      whole sign-off of releases 1.0, 1.1, 1.2, 1.3 and 2.1 and the own checks on each layout"
+	@echo "make signoff      rebuild of releases 1.0 to 1.2, whole sign-off of 1.3 and 2.1 and the own checks on their layouts"
+	@echo "make signoff-earlier  whole sign-off of releases 1.0, 1.1 and 1.2 and their own checks"
 	@echo "make eco-route    release 1.1: the change on the routed layout of 1.0"
 	@echo "make eco-bench    release 1.1: lock, design, bench, coverage and mutants of the patched copy"
 	@echo "make eco-handoff  release 1.1: hand-off views"
@@ -181,14 +182,17 @@ $(VIEWS_DIR)/dmc_%.spef: $(VIEWS_DIR)/dmc_%.lib
 .PHONY: bad-inputs
 bad-inputs: check-bad-inputs check-views-bad
 
-# Whole sign-off of releases 1.0, 1.1, 1.2, 1.3 and 2.1, with the own checks on
-# each layout. Sign-off runs one release at a time, with the own checks of the
-# next release beside it. The builds of 1.1 and 1.2, which start from the
-# layout of 1.0, and of 1.3, and beside them the build of 2.1, run beside the
-# own checks of 1.0, once the copies of the sources that they share are made.
-# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
+# Whole sign-off of releases 1.3 and 2.1, with the rebuild of 1.0 to 1.2
+# The layouts of 1.0, 1.1 and 1.2 are rebuilt, since 1.2 is the slot that 1.3
+# and 2.1 keep, and sign-off compares their views with the committed ones.
+# Then the own checks of 1.3 and 2.1 run side by side, and sign-off judges
+# each of the two in full, one at a time. SIGNOFF_ARGS=--record writes the
+# runs' figures into runs/signoff.csv, and SIGNOFF_ARGS=--release makes the
+# two runs release runs, whose faults read the own checks' results. make
+# signoff-earlier signs off releases 1.0, 1.1 and 1.2 in full again.
 SIDE_DIR = $(DMC_BUILD)/side
 SIGNOFF_FAILED = $(DMC_BUILD)/signoff.failed
+SIGNOFF_EARLIER = dmc dmc_eco1 dmc_eco2
 
 # Run sign-off of configuration $(1) into log $(2) while make target $(3) runs beside it
 define SIGNOFF_BESIDE
@@ -199,23 +203,40 @@ $(MAKE) $(3) > $(SIDE_DIR)/$(3).log 2>&1 & side=$$!; \
   cat $(SIDE_DIR)/$(3).log
 endef
 
-.PHONY: signoff checks-1.0 eco-builds eco2-builds
+.PHONY: signoff signoff-earlier checks-1.0 eco-builds eco2-builds
 signoff: route handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p $(SIDE_DIR)
 	$(MAKE) g400-src r13-src
-	@echo "signoff: builds of releases 1.1, 1.2, 1.3 and 2.1 beside the own checks of 1.0, logs in $(SIDE_DIR)"
-	$(MAKE) checks-1.0 > $(SIDE_DIR)/checks-1.0.log 2>&1 & side=$$!; \
-	  $(MAKE) g400-builds > $(SIDE_DIR)/g400-builds.log 2>&1 & grade=$$!; \
-	  $(MAKE) eco-builds eco2-builds r13-builds || touch $(SIGNOFF_FAILED); \
-	  wait $$grade || { echo "signoff: the build of 2.1 failed"; tail -30 $(SIDE_DIR)/g400-builds.log; touch $(SIGNOFF_FAILED); }; \
-	  wait $$side || { echo "signoff: the own checks of 1.0 failed"; touch $(SIGNOFF_FAILED); }; \
-	  cat $(SIDE_DIR)/checks-1.0.log
+	@echo "signoff: builds of releases 1.1 and 1.2, and beside them of 2.1, then 1.3, logs in $(SIDE_DIR)"
+	$(MAKE) g400-builds > $(SIDE_DIR)/g400-builds.log 2>&1 & grade=$$!; \
+	  $(MAKE) eco-builds eco2-builds || touch $(SIGNOFF_FAILED); \
+	  wait $$grade || { echo "signoff: the build of 2.1 failed"; tail -30 $(SIDE_DIR)/g400-builds.log; touch $(SIGNOFF_FAILED); }
+	$(MAKE) r13-builds || touch $(SIGNOFF_FAILED)
+	@echo "signoff: views of 1.0, 1.1 and 1.2 against the committed ones, beside the own checks of 1.3 and 2.1"
+	$(MAKE) r13-checks > $(SIDE_DIR)/r13-checks.log 2>&1 & r13=$$!; \
+	  $(MAKE) g400-checks > $(SIDE_DIR)/g400-checks.log 2>&1 & grade=$$!; \
+	  for config in $(SIGNOFF_EARLIER); do \
+	    $(SIGNOFF) run signoff/$$config.toml -j 2 --only lock,rebuilt --out $(DMC_BUILD)/signoff/$${config}_rebuilt \
+	      || touch $(SIGNOFF_FAILED); done; \
+	  wait $$r13 || { echo "signoff: the own checks of 1.3 failed"; touch $(SIGNOFF_FAILED); }; \
+	  wait $$grade || { echo "signoff: the own checks of 2.1 failed"; touch $(SIGNOFF_FAILED); }; \
+	  cat $(SIDE_DIR)/r13-checks.log $(SIDE_DIR)/g400-checks.log
+	set -o pipefail; $(SIGNOFF) run signoff/dmc13.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/r13_signoff.log \
+	  || touch $(SIGNOFF_FAILED)
+	set -o pipefail; $(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/g400_signoff.log \
+	  || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
+
+# Whole sign-off of releases 1.0, 1.1 and 1.2, each beside the own checks of the next
+signoff-earlier: route handoff
+	rm -f $(SIGNOFF_FAILED)
+	mkdir -p $(SIDE_DIR)
+	$(MAKE) eco-builds eco2-builds
+	$(MAKE) checks-1.0 > $(SIDE_DIR)/checks-1.0.log 2>&1 || touch $(SIGNOFF_FAILED)
 	$(call SIGNOFF_BESIDE,dmc,$(DMC_BUILD)/signoff.log,eco-checks)
 	$(call SIGNOFF_BESIDE,dmc_eco1,$(DMC_BUILD)/eco1_signoff.log,eco2-checks)
-	$(call SIGNOFF_BESIDE,dmc_eco2,$(DMC_BUILD)/eco2_signoff.log,r13-checks)
-	$(call SIGNOFF_BESIDE,dmc13,$(DMC_BUILD)/r13_signoff.log,g400-checks)
-	set -o pipefail; $(SIGNOFF) run signoff/dmc400.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/g400_signoff.log \
+	set -o pipefail; $(SIGNOFF) run signoff/dmc_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(DMC_BUILD)/eco2_signoff.log \
 	  || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 

@@ -35,6 +35,18 @@ under ``views/release_1_2/``, and its LEF equals 1.1's below the title line.
 What this page says of 1.1 holds for 1.2. The section on spare cells is of
 release 1.2 and marks the spares that it uses.
 
+Releases 1.3 at 80 MHz and 2.1, the DDR2-400 grade at 100 MHz, are new layouts
+in the slot of 1.2. Their outline, ports, pin shapes, pin order, met5 grid and
+supply pins are those of 1.2, checked by sign-off's ``frozen`` check, so the
+tables of pins, power and the outline hold for them unchanged. They mend four
+faults of 1.2 and 2.0 (release notes, Releases 1.3 and 2.1), two of which
+change what software sees: a register write in flight when ``rst_apb_n``
+falls is made whole or not at all (Resets), and two lane words dropped one
+lane edge apart are both counted. Their timing views are under
+``views/release_1_3/`` and ``views/release_2_1/``, and each LEF differs from
+1.2's only in the antenna figures of the pins. Their own figures are in the
+release notes. Both place the spare groups of 1.1 again.
+
 Outline and keep-outs
 ---------------------
 
@@ -661,9 +673,9 @@ on-chip variation is derated by 5% each way.
      - test controller
      - 40 ns (25 MHz), used only while ``scan_mode`` is 1.
 
-A lane clock may stop right after the rising edge that samples the last word
-of the last read in flight, because no later lane edge is needed to complete
-a read. It must stay stopped while no read is in flight. It must also be
+A lane clock may stop at either level after any data edge, also between
+reads in flight, and restart with any phase, because no later lane edge is
+needed to complete a read. It must stay stopped while no read is in flight. It must also be
 stopped when the start-up count after ``rst_core_n`` ends (see Resets),
 because the lane domains leave reset at that point with no synchronizer on the
 release. The 32 cycles of the count cover the PHY's 24-cycle read latency of
@@ -871,22 +883,22 @@ order, and either one can be applied alone.
      - The APB registers keep their values. A core register access in
        progress ends with ``apb_pslverr`` = 1, and ``apb_irq`` falls.
    * - ``rst_apb_n`` alone
-     - 100 ns with ``core_clk`` and ``apb_clk`` running
+     - 100 ns with ``core_clk`` running. ``apb_clk`` may stop during it and
+       must run for the release.
      - ``IRQ_ENABLE`` and the timing registers return to their defaults.
      - The core keeps running with its own copy of the timing values.
-       Traffic on the host and PHY ports continues unchanged.
+       Traffic on the host and PHY ports continues unchanged. A core register
+       write in flight is made whole or not at all.
    * - Both
      - 100 ns
      - Everything above.
      - Nothing is left.
 
-From release 1.1 on, ``rst_apb_n`` clears the core end of the register
-handshake at once, and that end drives the data inputs of the counters and
-the error capture, which only ``rst_core_n`` resets. If ``rst_apb_n`` falls
-within their setup time before the core edge that makes a ``CTRL.CLEAR``,
-part of them may be cleared. Simulation has no delays to show this, and it
-was not timed. Do not assert ``rst_apb_n`` while a write of ``CTRL.CLEAR`` is
-in progress, or write ``CTRL.CLEAR`` again after the reset.
+``rst_apb_n`` clears neither end of the register handshake, so a write to a
+core register that is in flight when it falls is made by the core at one
+edge of ``core_clk`` or not at all. A ``CMD`` is issued once or not at all,
+and a ``CTRL.LOAD`` copies every timing value or none. Software cannot read
+which, so it repeats the write after the reset where it matters.
 
 While ``rst_core_n`` is low, every host valid and ready output is 0, and the
 PHY bus is deselect with CKE low. A lane clock may still run, and its words
@@ -904,13 +916,13 @@ are ignored.
        with BL = 8 and sequential bursts, two REF, MRS, as the DRAM
        requires), writes the timing registers and writes ``CTRL.LOAD``.
        ``STATUS.INIT_DONE`` is then 1, refresh runs and the host request port
-       opens. A host request presented earlier waits for ``INIT_DONE``.
+       opens. A host request presented earlier waits for ``INIT_DONE``. An
+       access to a core register that starts within 4 ``apb_clk`` cycles may
+       end with ``apb_pslverr`` = 1 and no effect. A later one is served.
    * - ``rst_apb_n`` rises
-     - The APB registers answer in the first access.
-   * - Either reset rises
-     - An access to a core register that starts within 4 ``apb_clk`` cycles
-       may end with ``apb_pslverr`` = 1 and no effect. A later one is
-       served.
+     - The APB registers answer in the first access. Every access to a core
+       register is served, once the core has finished a write that the reset
+       cut off.
 
 In scan mode the synchronizers are bypassed, so each reset port drives the
 clear pins of its domains directly. The tester must then hold both resets
@@ -936,18 +948,23 @@ own lane clock. The rules below are those of the interface specification
   (beats 0 to 3, then beats 4 to 7), on lane clock edges with
   ``laneN_valid`` = 1. Words of successive RDs follow in the order of the
   RDs.
-* The last word of a RD must arrive on every lane within 24 core cycles of
-  the RD, and the three lanes must deliver the same word within 2 core
-  cycles of each other.
+* The PHY delivers the words of every RD at one read latency of at most 24
+  core cycles: on each lane, the latencies of any two RDs differ by at most
+  one core cycle. A DDR2 PHY does this when it returns data at the device's
+  fixed read latency (AL + CL) with the strobe locked to the clock. The
+  three lanes must deliver the same word within 2 core cycles of each other.
+* The PHY delivers no other words. The block flags a word that belongs to
+  no RD only when it overflows a buffer.
 * Each lane's elastic buffer holds eight words. A word that arrives when its
   buffer is full is dropped and flagged (``IRQ_STATUS.LANE_OVF``), and every
   later host word is uncorrectable until ``rst_core_n``.
 * ``laneN_data`` and ``laneN_valid`` must be stable from 4.5 ns after the
   rising edge of ``lane_clkN`` at the block's pin until that clock's next
   rising edge (input delay 4.5 ns maximum, 0 ns minimum).
-* The lane clock follows the rules of Clocks. It may stop right after the
-  last data edge and must be stopped when no read is in flight and at the
-  end of the start-up count.
+* The lane clock follows the rules of Clocks. It may stop at either level
+  after any data edge, also between reads in flight, and restart with any
+  phase. It must be stopped when no read is in flight and at the end of the
+  start-up count.
 
 
 Timing values for DDR2-400
@@ -1512,7 +1529,9 @@ that sign-off and the own checks left estimated or unchecked.
   slow corner's slew limits, and the queue depth of 24 is the lowest that
   the requirements accept (implementation plan, RTL freeze).
 * The Gray check ran at the slow corner only, the SRAM input slew at the
-  slow and fast corners and idle power at the typical corner only.
+  slow and fast corners and idle power at the typical corner only. For
+  releases 1.3 and 2.1 idle power is measured at the slow corner, where the
+  requirements set every target.
 
 Hand-off views
 --------------

@@ -6,7 +6,9 @@
 # testbench's own components, unchanged, from the release's copy. The register
 # bench across rst_apb_n runs without delays, which cannot show the fault of
 # the release that it mends, so it runs instead on broken copies of the mend,
-# each one sed script applied to one file, and must fail on each.
+# each one sed script applied to one file, and must fail on each. To show a
+# late resolution in one of the two synchronizers of rst_core_n on the APB
+# side, it forces that synchronizer's first stage for one edge.
 
 FIX_DIR = $(DMC_BUILD)/fix_tests
 FIX_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -37,7 +39,8 @@ FIX_TOP_lane_overflow = lane_overflow_unit_tb
 FIX_TOP_apb_reset = apb_reset_unit_tb
 
 # broken copies, as script:file, in place of the release that a bench mends
-FIX_BAD_apb_reset = apb_reset_live_timing.sed:dmc_regs_apb.sv apb_reset_old_ack.sed:dmc_regs_apb.sv
+FIX_BAD_apb_reset = apb_reset_live_timing.sed:dmc_regs_apb.sv apb_reset_old_ack.sed:dmc_regs_apb.sv \
+  apb_reset_held_never_reset.sed:dmc_regs_apb.sv
 
 # Source folder of a design description
 fix_src = $(patsubst %/design.json,%/src,$(1))

@@ -17,24 +17,42 @@ dmc,setup_slack_ns,1.34618
 dmc,synth_cells,30765
 dmc,timed_endpoints,33142
 dmc,wire_length_um,2.89742e+06
+dmc13,bench_idle_end_ns,229356
+dmc13,bench_idle_start_ns,209613
+dmc13,bench_load_end_ns,263106
+dmc13,bench_load_start_ns,231856
+dmc13,bench_request_cycles,8
+dmc13,cell_area_um2,413761
+dmc13,core_area_um2,3.30989e+06
+dmc13,die_area_um2,3.38685e+06
+dmc13,excepted_endpoints,8160
+dmc13,exceptions,32
+dmc13,hold_slack_ns,0.074921
+dmc13,max_delays_ns,68.5
+dmc13,period_ns,12.5
+dmc13,power_mw,51.7501
+dmc13,setup_slack_ns,0.299504
+dmc13,synth_cells,30939
+dmc13,timed_endpoints,33978
+dmc13,wire_length_um,2.87304e+06
 dmc400,bench_idle_end_ns,185785
 dmc400,bench_idle_start_ns,169993
 dmc400,bench_load_end_ns,212785
 dmc400,bench_load_start_ns,187785
 dmc400,bench_request_cycles,8
-dmc400,cell_area_um2,410335
+dmc400,cell_area_um2,422030
 dmc400,core_area_um2,3.30989e+06
 dmc400,die_area_um2,3.38685e+06
-dmc400,excepted_endpoints,6748
+dmc400,excepted_endpoints,7268
 dmc400,exceptions,32
-dmc400,hold_slack_ns,0.0856
+dmc400,hold_slack_ns,0.089479
 dmc400,max_delays_ns,63.5
 dmc400,period_ns,10
-dmc400,power_mw,64.3237
-dmc400,setup_slack_ns,0.409521
-dmc400,synth_cells,30747
-dmc400,timed_endpoints,34092
-dmc400,wire_length_um,2.65543e+06
+dmc400,power_mw,65.2929
+dmc400,setup_slack_ns,0.415848
+dmc400,synth_cells,30874
+dmc400,timed_endpoints,34589
+dmc400,wire_length_um,2.81145e+06
 dmc_eco1,bench_idle_end_ns,229356
 dmc_eco1,bench_idle_start_ns,209613
 dmc_eco1,bench_load_end_ns,263106
