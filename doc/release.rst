@@ -3,15 +3,160 @@ Releases
 
 Duffeyra-DMC is the address-protected DDR2 command and data path in sky130hd
 at 80 MHz, one flat block of 2248.895 by 1506.005 um with six SRAM macros,
-five clock domains and nine scan chains. Releases 1.2 at 80 MHz and 2.0, the
-DDR2-400 grade at 100 MHz, are current and signed off. Releases 1.0 and 1.1
-stay buildable: ``make signoff`` rebuilds 1.0 from the frozen RTL and
-scripts, makes 1.1 on its routed database and 1.2 on the routed database of
-1.1, builds 2.0 from its own netlist in the slot of 1.2, and signs off all
-four, each with its own configuration.
+five clock domains and nine scan chains. Releases 1.3 at 80 MHz and 2.1, the
+DDR2-400 grade at 100 MHz, are current and signed off. Releases 1.2 and 2.0,
+which they mend, are superseded. ``make signoff`` rebuilds 1.0 from the frozen
+RTL and scripts, makes 1.1 on its routed database and 1.2 on the routed
+database of 1.1, compares the views of all three with the committed ones,
+builds 1.3 and 2.1 from their own netlists in the slot of 1.2 and signs off
+both in full. ``make signoff-earlier`` signs off 1.0, 1.1 and 1.2 in full.
+
+Releases 1.3 and 2.1
+--------------------
+
+Release 1.3 is release 1.2's RTL with ``eco/release_1_3.patch`` and release
+2.1 is release 2.0's with ``eco/release_2_1.patch``. Both mend faults of
+their predecessors against the interface specification, and both are new
+layouts in the slot of 1.2, made by the flow that made 2.0: the 82 flops that
+the mends add fit no spare group. Release 1.3 times the lane clocks at
+12.25 ns, the short end of the window that the specification allows, where
+1.2 timed them at 12.5 ns. The own checks of both measure idle power at the
+slow corner, at which the requirements set every target; 1.2 and 2.0 were
+measured at the typical corner.
+
+.. list-table:: Mends of 1.3 and 2.1
+   :header-rows: 1
+
+   * - Fault of 1.2 and 2.0
+     - Mend
+     - Bench that fails before the mend
+   * - A younger request precharged the bank whose open row the oldest
+       request hit, while that request was a write waiting for its data
+     - the flag that holds back younger PREs also takes in the oldest entry
+     - ``tests/oldest_write_row_tb.sv`` (``make fix-tests``)
+   * - Two lane words dropped on consecutive lane edges could go unseen, with
+       no ``LANE_OVF``, no count and later words not marked
+     - a two-bit Gray count of drops for each lane, synchronized bit by bit
+     - ``tests/lane_overflow_unit_tb.sv``, 160 phases of the lane clock
+   * - ``rst_apb_n`` falling just before the core edge of a register write
+       could corrupt what the core took, the timing copy included
+     - only ``rst_core_n`` clears the register handshake, and the APB end
+       holds its own copy of the timing registers for ``CTRL.LOAD``
+     - sign-off's crossing check with the entries of 1.3 and 2.1 (``make
+       fix-crossings``); ``tests/apb_reset_unit_tb.sv`` on three broken
+       copies of the mend
+   * - 2.0 only: the read-data fields kept the last word for up to a core
+       cycle after ``rst_core_n`` fell
+     - the output register that the reset selects is reset
+     - ``tests/read_port_reset_unit_tb.sv``
+
+What software sees changes in three places. A register write in flight
+when ``rst_apb_n`` falls is made at one core edge or not at all, a ``CMD`` is
+issued once or not at all and a ``CTRL.LOAD`` copies every timing value or
+none, so the restriction of 1.1 to 2.0 on ``rst_apb_n`` during a
+``CTRL.CLEAR`` is gone. Two drops one lane edge apart are both counted. The
+timing copy that ``CTRL.LOAD`` takes is that of the timing registers when its
+transfer starts. The patches also carry the specification's rules that a
+reader had to guess before: the PHY's read latency, when ``host_req_ready``
+is 1 and when a request's room is free, the oldest request and readiness,
+the refresh, wait states, interrupt latency, fault injection and the
+``t_refi`` that follows a ``CTRL.LOAD`` in 1.3.
+
+Both releases are the routed layouts built from commit ``5885a04``. In a
+clean clone of it, where the lock is compared, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` rebuilt 1.0 to 1.2 with their views equal to the
+committed ones, built 1.3 and 2.1, passed every own check on both and made a
+release run of each: SIGNOFF PASS dmc13, 33 checks passed in 40 minutes, and
+SIGNOFF PASS dmc400, 33 checks passed in 40 minutes. Each run found ``frozen`` passing against the
+routed layout of 1.2, the six committed views equal to the rebuilt ones,
+each of the eight own checks' faults caught on the release's layout and every
+figure within the record (``runs/signoff.rst``). Sign-off's figures below
+come from those runs and the own checks' from the same clone (``make
+r13-checks``, ``make g400-checks``).
+
+.. list-table:: Targets against releases 1.3 and 2.1
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3 (12.5 ns, lanes 12.25 ns)
+     - Release 2.1 (10 ns, lanes 9.8 ns)
+   * - Setup slack, functional mode
+     - 0 ns
+     - +0.300 ns (ss), +3.283 ns (tt), +4.135 ns (ff)
+     - +0.416 ns (ss), +1.731 ns (tt), +2.243 ns (ff)
+   * - Setup slack, shift mode
+     - 0 ns
+     - +18.139 ns (ss)
+     - +18.046 ns (ss)
+   * - Hold slack, both modes
+     - 0 ns at every corner
+     - +0.075 ns (functional, ff), +0.100 ns (shift, ff)
+     - +0.089 ns (functional, ff), +0.096 ns (shift, ff)
+   * - ``core_clk`` insertion delay and skew
+     - 3.5 ns and 0.6 ns
+     - 2.989 ns and 0.301 ns (ss, own script), sign-off's 0.292 ns
+     - 2.947 ns and 0.347 ns (ss, own script), sign-off's 0.328 ns
+   * - Gray pointer buses, delay and bit-to-bit skew
+     - 6.0 ns and 1.0 ns
+     - 1.433 ns and 0.301 ns (ss)
+     - 1.678 ns and 0.113 ns (ss)
+   * - SRAM input slew
+     - 0.5 ns (slew plan)
+     - 0.337 ns (ss), 0.142 ns (ff)
+     - 0.330 ns (ss), 0.148 ns (ff)
+   * - Idle standard-cell power
+     - 15% of full load, at ss
+     - 14.03% (3.745 of 26.694 mW)
+     - 13.53% (4.658 of 34.419 mW)
+   * - Static IR drop
+     - 3% per rail
+     - 0.165% (``VDD``, 2.97 mV)
+     - 0.208% (``VDD``, 3.74 mV)
+   * - Placed cells
+     - about 37,000 (ceiling 74,000)
+     - 38,938 (30,939 synthesized)
+     - 38,461 (30,874 synthesized)
+   * - DRC, LVS and ``frozen`` against 1.2
+     - clean, 6 of 6
+     - clean, 6 of 6
+     - clean, 6 of 6
+   * - Coverage and mutants
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 99.6% and 99.4%, 93.3% and 85%
+     - 99.6% and 99.4%, 96.7% and 90%
+
+The views of 1.3 and 2.1 are under ``views/release_1_3/`` and
+``views/release_2_1/``, written by ``make r13-handoff`` and ``make
+g400-handoff``. The pins and obstructions of each LEF equal 1.2's; only the
+pins' antenna figures differ, since the routing is new.
+
+Sign-off has nothing open for 1.3. For 2.1 ``signoff/pending`` keeps the key
+of 2.0: ``test=stream`` fails by one cycle without a word between words 1
+and 2 of a 64-read stream with the lanes at 0.98 of the period, which the
+specification does not forbid. Listed:
+
+* The mutant that leaves ``held_current`` unreset survives sign-off's bench
+  on both. Without delays it only adds a wait state, and it repeats a cut
+  write only when the two APB-side synchronizers of ``rst_core_n`` resolve
+  one edge apart, which the register bench forces, outside sign-off's bars.
+* Idle power at the slow corner keeps 0.97 points of margin on 1.3.
+* ``CNT_LANE_OVF`` takes one drop a cycle and holds at most seven more, so a
+  long overflow on several lanes counts fewer drops; the specification now
+  says so.
+* Setup slack at the slow corner is +0.300 ns on 1.3, against +0.955 ns on
+  1.2; the worst path runs from the queue's oldest-hit flag into the
+  scheduler's bank register.
+
+Known limits: those of 1.2 and 2.0, without the hazard of ``rst_apb_n``
+during a ``CTRL.CLEAR``. The register bench runs without delays; the
+ordering of the handshake across ``rst_apb_n`` rests on sign-off's crossing
+check and on the RTL, not on a timing simulation.
 
 Release 2.0, the DDR2-400 grade
 -------------------------------
+
+Release 2.0 is superseded by 2.1, which mends it (above).
 
 Release 2.0 runs ``core_clk`` and the lane clocks at 10 ns (400 MT/s) in a new
 layout in the slot of release 1.2. Its RTL is ``eco/release_2_0.patch``, applied
@@ -174,6 +319,9 @@ while no clear is in flight, or clear again after it.
 
 Release 1.2
 -----------
+
+Release 1.2 is superseded by 1.3, which mends it (above). Its layout stays the
+slot of 1.3 and 2.1, and ``make signoff`` rebuilds it.
 
 Release 1.2 is the routed layout of commit ``588f062``: release 1.1 with ten
 of its spare gates joined by metal alone, so that ``CNT_CORR`` and

@@ -582,3 +582,103 @@ allows the grade's 2.5 ns as ``make g400-checks`` does. The run printed:
 
 Its figures equal the recorded ones: setup +0.410 ns, hold +0.086 ns, power
 64.3 mW, 30,747 synthesized cells.
+
+Releases 1.3 and 2.1
+--------------------
+
+In this checkout, ``signoff run signoff/dmc400.toml -j 8 --record`` on the
+layout of 2.1 ended with SIGNOFF PASS dmc400, 31 checks passed, in 48
+minutes beside the own checks and benches, and wrote the 18 figures of 2.1.
+The run of ``signoff/dmc13.toml`` with ``--record`` on the layout of 1.3
+passed 30 checks and wrote its 18 figures, but ``rebuilt`` failed, since the
+views of 1.3 were committed only after the run began (they are those that
+the same build wrote).
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone of commit
+``5885a04``, where the lock is compared, rebuilt 1.0, 1.1 and 1.2, found
+their views equal to the committed ones (``--only lock,rebuilt``, 6 of 6
+each), built 1.3 and 2.1, ran their own checks, all passing, and then made
+release runs of both. The record check compared every figure with
+``runs/signoff.csv``, and each of the eight own checks' faults was planted in
+a copy of the project with the layout of the release and failed as listed.
+The release run of 1.3 printed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 7 s
+   PASS  rebuilt      6 of 6 items passed, 7 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  design       14 of 14 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  frozen       6 of 6 items passed, 328 s
+   PASS  equiv        6 of 6 items passed, 398 s
+   PASS  placement    4 of 4 items passed, 455 s
+   PASS  crossings    13 of 13 items passed, 692 s
+   PASS  antenna      1 of 1 items passed, 755 s
+   PASS  grid         7 of 7 items passed, 830 s
+   PASS  power        8 of 8 items passed, 870 s
+   PASS  coverage     3 of 3 items passed, 907 s
+   PASS  parasitics   3 of 3 items passed, 980 s
+   PASS  electrical   19 of 19 items passed, 980 s
+   PASS  corners      12 of 12 items passed, 982 s
+   PASS  slack        45 of 45 items passed, 983 s
+   PASS  bench        20 of 20 items passed, 1099 s
+   PASS  routing      6 of 6 items passed, 1162 s
+   PASS  macros       7 of 7 items passed, 1164 s
+   PASS  gatesim      24 of 24 items passed, 1213 s
+   PASS  ir           2 of 2 items passed, 1250 s
+   PASS  rtl          7 of 7 items passed, 1274 s
+   PASS  exceptions   3 of 3 items passed, 1423 s
+   PASS  clocks       22 of 22 items passed, 1424 s
+   PASS  constrained  19 of 19 items passed, 1424 s
+   PASS  sdc          25 of 25 items passed, 1425 s
+   PASS  mutants      2 of 2 items passed, 1467 s
+   PASS  lvs          10 of 10 items passed, 1486 s
+   PASS  drc          3 of 3 items passed, 2011 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 378 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc13: 33 passed; not applicable: levels
+
+The release run of 2.1 that followed printed:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  lock         3 of 3 items passed, 5 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  design       14 of 14 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  crossings    13 of 13 items passed, 141 s
+   PASS  antenna      1 of 1 items passed, 179 s
+   PASS  frozen       6 of 6 items passed, 303 s
+   PASS  equiv        6 of 6 items passed, 608 s
+   PASS  placement    4 of 4 items passed, 1078 s
+   PASS  lvs          10 of 10 items passed, 1158 s
+   PASS  grid         7 of 7 items passed, 1285 s
+   PASS  parasitics   3 of 3 items passed, 1310 s
+   PASS  electrical   19 of 19 items passed, 1310 s
+   PASS  corners      12 of 12 items passed, 1311 s
+   PASS  slack        45 of 45 items passed, 1312 s
+   PASS  macros       7 of 7 items passed, 1312 s
+   PASS  bench        20 of 20 items passed, 1354 s
+   PASS  rtl          7 of 7 items passed, 1414 s
+   PASS  drc          3 of 3 items passed, 1905 s
+   PASS  coverage     3 of 3 items passed, 1910 s
+   PASS  power        8 of 8 items passed, 1957 s
+   PASS  gatesim      24 of 24 items passed, 1960 s
+   PASS  routing      6 of 6 items passed, 1970 s
+   PASS  clocks       22 of 22 items passed, 2063 s
+   PASS  constrained  19 of 19 items passed, 2067 s
+   PASS  exceptions   3 of 3 items passed, 2067 s
+   PASS  sdc          25 of 25 items passed, 2067 s
+   PASS  ir           2 of 2 items passed, 2075 s
+   PASS  mutants      2 of 2 items passed, 2098 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 238 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmc400: 33 passed; not applicable: levels
+
+The whole run took 116 minutes and ended with exit status 0.
