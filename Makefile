@@ -39,6 +39,7 @@ help:
 	@echo "make eco2-route   release 1.2: the metal-only change on the routed layout of 1.1"
 	@echo "make eco2-bench   release 1.2: lock, design, bench, coverage and mutants of the copy with both patches"
 	@echo "make eco2-handoff release 1.2: hand-off views"
+	@echo "make read-return  worst read return of 1.3 and 2.1 with the lanes at 0.98, 1.00 and 1.02 of the period"
 	@echo "make inventory    cells of the routed layout by stage, region and limit served"
 	@echo "make worst-paths  worst path of each class in both modes, from sign-off's parasitics"
 	@echo "make floorplan-picture  doc/floorplan.png from the routed layout"
@@ -257,3 +258,4 @@ include mk/g400_faults.mk
 include mk/g400_unit.mk
 include mk/gate_idle.mk
 include mk/fix_tests.mk
+include mk/read_return.mk

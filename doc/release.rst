@@ -72,7 +72,10 @@ routed layout of 1.2, the six committed views equal to the rebuilt ones,
 each of the eight own checks' faults caught on the release's layout and every
 figure within the record (``runs/signoff.rst``). Sign-off's figures below
 come from those runs and the own checks' from the same clone (``make
-r13-checks``, ``make g400-checks``).
+r13-checks``, ``make g400-checks``), the read return from ``make
+read-return`` (the bench's ``test=latency +seed=2`` with the lane clocks held
+at each share of the period; sign-off's runs, with the test's own lane
+periods, measured 9.22 and 9.10 cycles).
 
 .. list-table:: Targets against releases 1.3 and 2.1
    :header-rows: 1
@@ -113,6 +116,10 @@ r13-checks``, ``make g400-checks``).
      - 3% per rail
      - 0.165% (``VDD``, 2.97 mV)
      - 0.208% (``VDD``, 3.74 mV)
+   * - Read return, lanes at 0.98, 1.00 and 1.02 of the period
+     - 12 core cycles
+     - 9.26, 8.54 and 9.06 cycles (``test=latency``, 711 reads)
+     - 9.20, 8.50 and 9.00 cycles (``test=latency``, 711 reads)
    * - Placed cells
      - about 37,000 (ceiling 74,000)
      - 38,938 (30,939 synthesized)
