@@ -73,7 +73,7 @@ each of the eight own checks' faults caught on the release's layout and every
 figure within the record (``runs/signoff.rst``). Sign-off's figures below
 come from those runs and the own checks' from the same clone (``make
 r13-checks``, ``make g400-checks``), the read return from ``make
-read-return`` (the bench's ``test=latency +seed=2`` with the lane clocks held
+read-return`` in a clean clone of ``6e2cec8`` (the bench's ``test=latency +seed=2`` with the lane clocks held
 at each share of the period; sign-off's runs, with the test's own lane
 periods, measured 9.22 and 9.10 cycles).
 
@@ -214,7 +214,7 @@ Figures against the targets
 
 Sign-off's figures are from the release run, the own checks' from ``make
 signoff`` in the same clone (``make g400-checks``), and the read return from
-the grade's bench on the RTL of 2.0 (``runs/release_2_0.rst``). The column of
+the grade's bench on the RTL of 2.0 (``runs/release_1_3_2_1.rst``). The column of
 1.2 repeats its release figures at 12.5 ns.
 
 .. list-table:: Targets against release 2.0 at 10 ns
@@ -262,8 +262,9 @@ the grade's bench on the RTL of 2.0 (``runs/release_2_0.rst``). The column of
      - 0.165%
    * - Read return, lanes at 0.98, 1.00 and 1.02 of the period
      - 12 core cycles
-     - 9.20, 9.10 and 9.00 cycles (``test=latency``, 711 reads)
-     - 9.22 cycles
+     - 9.20, 8.50 and 9.00 cycles (``test=latency``, 711 reads), 9.10 with
+       the test's own lane periods
+     - 9.22 cycles, with the test's own lane periods
    * - Row-hit throughput
      - 8 cycles a request
      - 8.00 cycles

@@ -111,6 +111,37 @@ synchronized count to the flag keeps its registers), and the rules of the
 oldest request, readiness and the refresh, whose figures come from the
 traces that found them.
 
+Read return
+-----------
+
+``make read-return`` runs the bench's ``test=latency +seed=2``, from the last
+word at the lane ports to the last corrected word on the host port with the
+host ready, with the lane clocks held at 0.98, 1.00 and 1.02 of the core
+period, and once with the test's own lane periods (0.992 to 0.999 of the
+period), as sign-off runs it. Release 1.3 runs the grade's bench on a copy of
+its sources, since 1.2's bench has no setting for the lane period; at 12.5 ns
+the grade's bench gives the same port digests as 1.2's (``make
+g400-bench-compare``). In a clean clone of ``6e2cec8`` (31 minutes, both
+benches built; every run BENCH PASS, 711 reads each):
+
+.. code-block:: text
+
+   read-return: r13 at 12.5 ns, lanes 0.98 BENCH PASS  9.26 cycles over 711 reads
+   read-return: r13 at 12.5 ns, lanes 1.00 BENCH PASS  8.54 cycles over 711 reads
+   read-return: r13 at 12.5 ns, lanes 1.02 BENCH PASS  9.06 cycles over 711 reads
+   read-return: r13 at 12.5 ns, lanes own  BENCH PASS  9.22 cycles over 711 reads
+   read-return: g400 at 10.0 ns, lanes 0.98 BENCH PASS  9.20 cycles over 711 reads
+   read-return: g400 at 10.0 ns, lanes 1.00 BENCH PASS  8.50 cycles over 711 reads
+   read-return: g400 at 10.0 ns, lanes 1.02 BENCH PASS  9.00 cycles over 711 reads
+   read-return: g400 at 10.0 ns, lanes own  BENCH PASS  9.10 cycles over 711 reads
+
+The release runs' bench logs give the same 9.22 and 9.10 cycles for the
+test's own lane periods. The same runs on the grade's bench built from the
+sources of 2.0 (``build/g400/release_2_0/src``; no make target builds it)
+gave 9.20, 8.50, 9.00 and 9.10 cycles: the mends leave the read return as it
+was, and with the lanes at exactly the core period it is 8.50 cycles, not
+the 9.10 of the test's own lane periods.
+
 Idle power at the slow corner
 -----------------------------
 
