@@ -230,7 +230,7 @@ signoff: route handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.d
 	test ! -e $(SIGNOFF_FAILED)
 
 # Whole sign-off of releases 1.0, 1.1 and 1.2, each beside the own checks of the next
-signoff-earlier: route handoff
+signoff-earlier: route handoff $(FLOW_RESULTS)/2_floorplan.def
 	rm -f $(SIGNOFF_FAILED)
 	mkdir -p $(SIDE_DIR)
 	$(MAKE) eco-builds eco2-builds
