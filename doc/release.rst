@@ -9,7 +9,8 @@ which they mend, are superseded. ``make signoff`` rebuilds 1.0 from the frozen
 RTL and scripts, makes 1.1 on its routed database and 1.2 on the routed
 database of 1.1, compares the views of all three with the committed ones,
 builds 1.3 and 2.1 from their own netlists in the slot of 1.2 and signs off
-both in full. ``make signoff-earlier`` signs off 1.0, 1.1 and 1.2 in full.
+both in full. ``make signoff-earlier`` signs off 1.0, 1.1 and 1.2 in full
+(SIGNOFF PASS for all three in a clean clone of ``132dd3f``).
 
 Releases 1.3 and 2.1
 --------------------

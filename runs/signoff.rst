@@ -682,3 +682,27 @@ The release run of 2.1 that followed printed:
    SIGNOFF PASS dmc400: 33 passed; not applicable: levels
 
 The whole run took 116 minutes and ended with exit status 0.
+
+Releases 1.0, 1.1 and 1.2 signed off again
+------------------------------------------
+
+``make signoff-earlier THREADS=8`` in a clean clone of commit ``132dd3f``
+rebuilt releases 1.0, 1.1 and 1.2 to GDS with their views (each view check
+VIEWS PASS), ran the own checks of 1.0, then signed off each release in full
+with the own checks of the next beside it. It ended with exit status 0 in
+114 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dmc: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS dmc_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS dmc_eco2: 32 passed; not applicable: levels, faults
+
+The own checks of each layout printed GRAY SKEW PASS, CLOCK TREE PASS in both
+modes at all three corners, SRAM SLEW PASS at the slow and fast corners,
+SCAN PASS, XCHECK PASS and IDLE POWER PASS, and the floorplan check of 1.1
+and 1.2 passed. These were not release runs, so no own check's fault was
+planted. An earlier run, of commit ``43ede22``, signed off 1.0 (SIGNOFF
+PASS dmc, 31 passed) but stopped the own checks of 1.1 at "FAIL cannot read
+build/flow/results/sky130hd/dmc/base/2_floorplan.def", since the target did
+not make that file; it was stopped there, and ``132dd3f`` makes it first.
